@@ -8,7 +8,7 @@ package xbar_pkg;
   localparam int LAUNCH_DELAY = 4;
 
   // cell buffer depth per output, in beats; sizing parameter, 20 to 28
-  localparam int BUFFER_BEATS = 24;
+  localparam int BUFFER_BEATS = 28;
 
   // egress credits
   localparam int MAX_CREDITS = 31;
