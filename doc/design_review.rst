@@ -1,0 +1,120 @@
+Pakokku-XBAR design review
+==========================
+
+The plan of Pakokku-XBAR, a 24-link cell switch of eight bit-sliced tiles with a three-iteration iSLIP
+matcher and a select broadcast in a central band, was reviewed before design work by working concrete
+cases through it. Each fault below was shown with its failing case and is fixed in the specification.
+Rows 1 to 9 come from the first review and rows 10 to 13 from a second one. The runs are the
+testbench's, named by their ``+test=`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 9 30 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Grants reached the pins in cycle 8, the cycle in which the next bitmap was sampled, so an ingress
+       with one cell could request only every second frame. Behind an output saturated by two backlogged
+       inputs its eligibility alternated in a fixed phase, and the single cell was refused for ever.
+     - serious
+     - Grants at the pins in cycle 7. Each bitmap leaves out the cells just granted, and every frame
+       stands alone.
+     - ``saturate``, with a bound on the single cell's wait
+   * - 2
+     - The matcher's gate closed when no request was present, but the request registers sat under it, so
+       the first request after idle was never seen. The grant registers sat under it too, so a grant was
+       repeated in the next empty frame and the tiles wrote 8 unreserved beats.
+     - serious
+     - Request registers clocked in every sampling cycle, arbiter stages gated by the registered OR of the
+       requests, grant and select registers reloaded every frame with zeros.
+     - ``idle`` (idle to one request), ``sparse`` (one grant then an empty frame)
+   * - 3
+     - The tile clock enable followed only held or draining cells, so after a match it could fall in
+       cycles 8 to 14, before beat 0 arrived. The cell's first beats were lost in every tile while
+       ``eg_valid`` still rose.
+     - moderate
+     - Enable held while any occupancy, reserved beats included, is above zero.
+     - ``sparse`` (isolated cells, data checked in every slice)
+   * - 4
+     - Gates below the root and the matcher's gates stayed closed during reset, so pointers and grant
+       registers behind them kept stale or unknown values. After a core reset in mid-traffic a buffer's
+       write pointer kept 13 while its read pointer returned to 0.
+     - serious
+     - Every gate's enable includes its domain's reset, and the minimum reset length counts the gates.
+     - ``reset_core``, and the four-state simulation after reset
+   * - 5
+     - The configuration crossing restarted idle on a reset of either side. After a core reset alone the
+       core's copy of the output enables returned to its reset value while the register kept the written
+       one, and a write made before the core left reset never crossed.
+     - serious
+     - The APB side sends the whole word after every write and on leaving reset. The core keeps every link
+       disabled until the first word after its own reset, and ``core_ready`` rises only then.
+     - ``reset_core``, ``reset_apb``, ``reset_both``, with writes before, during and after
+   * - 6
+     - A core reset during a cell's 16 cycles cut the cell short, and the egress contract had no rule for
+       the partial cell or its slot.
+     - moderate
+     - ``core_ready`` falling aborts the cell. The egress discards it, counts its slot as free and
+       announces it again.
+     - ``reset_core``, with the reset in each cycle of a drain
+   * - 7
+     - A count of flip-flops, gates and multiplexers gave a tile of 17,000 to 20,000 instances and a band
+       of 19,000 to 24,000, and the depth parameter moved a tile by only 1,700. The block could not reach
+       about 241,000 without padding.
+     - serious
+     - Count at the first synthesis, set ``BUFFER_BEATS`` nearest the planned tile, and correct the
+       planned sizes with a count by unit. No padding and no cut function.
+     - first synthesis, and the specification's size table
+   * - 8
+     - With only a root gate per tile and flat gates below it, about 980 clock sinks per tile and their
+       tree ran every cycle at 25% load, since all 24 outputs are idle together in 0.1% of cycles. The
+       estimate put 25% load at 53% of full-load power, against 40%.
+     - serious
+     - Hierarchical gating, one gate per output row over its entry gates, crossbar register and output
+       stage, and one gate per input link enabled by ``in_enable``.
+     - ``idle``, ``load25`` and ``workload`` power on the placed netlist
+   * - 9
+     - The top's drop figure is its worst node, the band's cell rails included, so spending its whole 1.8%
+       between bump and tile pin left nothing for the band's lower grid.
+     - moderate
+     - The top's 1.8% is spent as 1.2% from bump to M7 and 0.6% in the band's lower grid.
+     - sign-off drop at both levels and the full-load drop map
+   * - 10
+     - Two inputs backlogged for one output at a depth of 26. The output regained 8 free beats in a cycle
+       after iteration 1 and was matched in iteration 2 in every frame, so its grant pointer never moved
+       and one input got every cell.
+     - serious
+     - Eligibility and enables sampled in cycle 0 and held for all three iterations.
+     - ``saturate``, whose two backlogged inputs must alternate
+   * - 11
+     - After a frame without requests, the registered OR of the requests opened the arbiter gate in cycle
+       2, after the grants of iteration 1 were due. The matcher ran two iterations and no pointer moved.
+     - serious
+     - The grant stage of iteration 1 is clocked in cycle 1 of every frame, and the later stages are gated
+       by the registered OR.
+     - ``idle`` (idle to one request)
+   * - 12
+     - No maximum credit count was agreed. A 4-bit counter and an egress with 16 slots wrap to 0 before
+       the first cell, and the link never sends.
+     - serious
+     - At most 31 slots per link, a 5-bit counter, and a pulse beyond the maximum dropped and flagged in
+       ``CREDIT_OVERFLOW``.
+     - ``credits``, to the maximum and beyond
+   * - 13
+     - A grant held for the frame reads as eight grants to an ingress that takes each cycle with
+       ``ig_grant_valid`` high as one, while the core has reserved space and selects for one cell.
+     - serious
+     - ``ig_grant_valid`` is a one-cycle pulse in cycle 7, and ``ig_grant_port`` holds for 8 cycles.
+     - the grant pulse assertion in every run
+
+Cases that held in the first review: one cell takes 4 cycles from the west to the east pins, permutation
+traffic at line rate keeps every output eligible, a saturated output sustains line rate at 20 and 24
+beats without overrun, back-to-back cells on one input and one output, the pointer rule, the slice and
+nibble widths, the lockstep of the eight tiles, the pin counts of the tile and band edges, about 200
+signals on M7 over the tiles, and the broadcast to the farthest tile in about 300 ps of 700. The
+``clk_en`` path into a tile's root gate had an estimated 100 to 170 ps of slack inside the tile and is
+checked once the tile's tree is built.
