@@ -1,0 +1,255 @@
+BUILD ?= build
+THREADS ?= 8
+empty :=
+space := $(empty) $(empty)
+comma := ,
+LEVELS := tile core
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+FORCE:
+
+# commands
+GATESYN := gatesyn
+LAYPNR = laypnr -threads $(THREADS) -no_splash -exit
+EQCHECK := eqcheck
+OPENROAD = openroad -threads $(THREADS) -no_splash -exit
+STAGE_HASH := scripts/stage_hash.sh
+export TMPDIR := /tmp
+
+# kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+corner_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+LIBS.ss := $(call corner_libs,SS)
+LIBS.ff := $(call corner_libs,FF)
+
+# DFFHQx4 and the falling-edge flip-flops have no scan twin, and the flip-flops become SDFH cells only
+# after the floorplan. The smallest drive strengths are left out to keep pin access easy.
+DONT_USE_COMMON := DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* *xp*_ASAP7* *x1p*_ASAP7*
+DONT_USE.synth := $(DONT_USE_COMMON) SDF*
+DONT_USE.layout := $(DONT_USE_COMMON)
+
+# levels
+TOP.tile := xbar_tile
+TOP.core := xbar_core
+RTL.tile := rtl/xbar_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/xbar_tile*.sv))
+RTL.core := rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+UNITS.tile := xbar_tile_row
+UNITS.core := xbar_matcher xbar_scheduler xbar_broadcast xbar_apb
+BLACKBOXES.tile :=
+BLACKBOXES.core := xbar_tile
+SDC_FUNC.tile := constraints/xbar_tile.func.sdc
+SDC_SHIFT.tile := constraints/xbar_tile.shift.sdc
+SDC_FUNC.core := constraints/xbar_core.func.sdc
+SDC_SHIFT.core := constraints/xbar_core.shift.sdc
+STAGES.tile ?= floorplan pdn scan gplace dplace
+STAGES.core ?= floorplan pdn scan gplace dplace
+
+# the script that stitches the scan chains by location, run after the first global placement
+SCAN_STITCH.tile ?=
+SCAN_STITCH.core ?=
+
+# Views of the hardened tile, which the top places as macros, and the Liberty that synthesis may read for
+# its black boxes. A level's settings go before this file is included, since the rules are made from them.
+MACRO_LEFS.tile :=
+MACRO_LIBS.tile :=
+MACRO_LEFS.core ?= $(BUILD)/tile/abstract/xbar_tile.lef
+MACRO_LIBS.core ?= $(BUILD)/tile/abstract/xbar_tile_ss.lib
+BLACKBOX_LIBS.tile :=
+BLACKBOX_LIBS.core ?=
+
+FLOW_HELPERS := flow/common/open.tcl
+
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl flow/common/$(2).tcl) flow/$(1)/$(2).tcl)
+previous_stage = $(PREVIOUS.$(1).$(2))
+$(foreach level,$(LEVELS),\
+  $(eval previous := $(BUILD)/$(level)/synth.v)\
+  $(foreach stage,$(STAGES.$(level)),\
+    $(eval PREVIOUS.$(level).$(stage) := $(previous))\
+    $(eval previous := $(BUILD)/$(level)/$(stage).odb)))
+last_stage = $(lastword $(STAGES.$(1)))
+
+# settings that every layout session of a level takes from the environment
+layout_settings = DESIGN_TOP=$(TOP.$(1)) LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+  CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS.$(1))' DONT_USE='$(DONT_USE.layout)' \
+  SCAN_STITCH='$(SCAN_STITCH.$(1))'
+layout_env = env $(call layout_settings,$(1)) THREADS=$(THREADS) RESULTS_DIR=$(BUILD)/$(1) \
+  REPORT_DIR=$(BUILD)/$(1)/reports
+
+# synthesis
+define synth_rules
+$(BUILD)/$(1)/stamps/synth.sum: FORCE
+	@$(STAGE_HASH) $$@ tools/synth.tcl $(RTL.$(1)) $(SDC_FUNC.$(1)) $(BLACKBOX_LIBS.$(1)) -- \
+	  '$(TOP.$(1))' '$(LIBS.ss)' '$(DONT_USE.synth)' '$(UNITS.$(1))' '$(BLACKBOXES.$(1))'
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sum
+	@mkdir -p $(BUILD)/$(1)/reports/synth $(BUILD)/$(1)/logs
+	@rm -rf $(BUILD)/$(1)/synth_stages
+	@echo "[$(1)] synthesis"
+	@env THREADS=$(THREADS) LIBS_SLOW='$(LIBS.ss)' DONT_USE='$(DONT_USE.synth)' \
+	  DESIGN_TOP=$(TOP.$(1)) RTL_FILES='$(RTL.$(1))' UNITS='$(UNITS.$(1))' \
+	  BLACKBOXES='$(BLACKBOXES.$(1))' BLACKBOX_LIBS='$(BLACKBOX_LIBS.$(1))' SDC=$(SDC_FUNC.$(1)) \
+	  STAGES_DIR=$(BUILD)/$(1)/synth_stages REPORT_DIR=$(BUILD)/$(1)/reports/synth NETLIST=$$@ \
+	  $(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	@grep -E 'FLOW-040|^cells|^area' $(BUILD)/$(1)/logs/synth.log
+	@cat $(BUILD)/$(1)/reports/synth/cells_by_unit.txt
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+.PHONY: synth-$(1)
+endef
+
+# one layout stage: the session reads the previous stage's database and writes its own
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2).sum: $(call previous_stage,$(1),$(2)) $(MACRO_LEFS.$(1)) $(MACRO_LIBS.$(1)) FORCE
+	@$(STAGE_HASH) $$@ $$< $(call stage_script,$(1),$(2)) $(FLOW_HELPERS) $(SDC_FUNC.$(1)) \
+	  $(SCAN_STITCH.$(1)) $(MACRO_LEFS.$(1)) $(MACRO_LIBS.$(1)) -- \
+	  "$(call layout_settings,$(1))" '$(LIBS.ss)'
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	@echo "[$(1)] $(2)"
+	@start=$$$$(date +%s); \
+	$(call layout_env,$(1)) LIBS='$(LIBS.ss) $(MACRO_LIBS.$(1))' SDC=$(SDC_FUNC.$(1)) \
+	  IN_FILE=$(call previous_stage,$(1),$(2)) OUT_DB=$$@ STAGE=$(2) \
+	  $(LAYPNR) $(call stage_script,$(1),$(2)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "[$(1)] $(2) took $$$$(( $$$$(date +%s) - start )) s" | tee $(BUILD)/$(1)/logs/$(2).time
+
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(2)-$(1)
+endef
+
+# timing reports of the last stage, one session for each mode
+define report_rules
+$(BUILD)/$(1)/stamps/report_$(2).sum: $(BUILD)/$(1)/$(call last_stage,$(1)).odb FORCE
+	@$(STAGE_HASH) $$@ $$< flow/common/report.tcl $(FLOW_HELPERS) $(3) $(MACRO_LIBS.$(1)) -- \
+	  "$(call layout_settings,$(1))" '$(LIBS.ss)'
+
+$(BUILD)/$(1)/reports/place_$(2).txt: $(BUILD)/$(1)/stamps/report_$(2).sum
+	@echo "[$(1)] report $(2)"
+	@$(call layout_env,$(1)) LIBS='$(LIBS.ss) $(MACRO_LIBS.$(1))' SDC=$(3) MODE=$(2) \
+	  IN_FILE=$(BUILD)/$(1)/$(call last_stage,$(1)).odb REPORT=$$@ \
+	  $(LAYPNR) flow/common/report.tcl > $(BUILD)/$(1)/logs/report_$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/report_$(2).log; exit 1; }
+	@grep -E '^(mode|wns|tns|cells|utilization|slvt)' $$@
+endef
+
+# pictures, drawn by OpenROAD from a stage's DEF
+define picture_rules
+$(BUILD)/$(1)/pictures/$(2).png: $(BUILD)/$(1)/$(3).odb flow/common/picture.tcl
+	@mkdir -p $(BUILD)/$(1)/pictures
+	@echo "[$(1)] picture $(2)"
+	@env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
+	  MACRO_LEFS='$(MACRO_LEFS.$(1))' DEF=$(BUILD)/$(1)/$(3).def PICTURE=$$@ VIEW=$(2) \
+	  $(OPENROAD) flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture_$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/picture_$(2).log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES.$(level)),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(call report_rules,$(level),func,$(SDC_FUNC.$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call report_rules,$(level),shift,$(SDC_SHIFT.$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),floorplan,pdn)))
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),placement,$(call last_stage,$(level)))))
+$(eval $(call picture_rules,tile,rows,$(call last_stage,tile)))
+
+define level_targets
+floorplan-$(1): $(BUILD)/$(1)/pictures/floorplan.png
+place-$(1): $(BUILD)/$(1)/reports/place_func.txt $(BUILD)/$(1)/reports/place_shift.txt \
+  $(BUILD)/$(1)/pictures/placement.png
+.PHONY: floorplan-$(1) place-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+place-tile: $(BUILD)/tile/pictures/rows.png
+
+# abstract of the tile for the top's floorplan: LEF, and one Liberty for each corner, each written in a
+# session of its own from an SDC without the driving cells
+TILE_ABSTRACT := $(BUILD)/tile/abstract
+TILE_PLACED := $(BUILD)/tile/$(call last_stage,tile).odb
+
+$(TILE_ABSTRACT)/xbar_tile.view.sdc: $(SDC_FUNC.tile)
+	@mkdir -p $(@D)
+	@sed '/^set_driving_cell/d' $< > $@
+
+define abstract_rules
+$(BUILD)/tile/stamps/abstract_$(1).sum: $(TILE_PLACED) $(TILE_ABSTRACT)/xbar_tile.view.sdc FORCE
+	@$(STAGE_HASH) $$@ $(TILE_PLACED) $(TILE_ABSTRACT)/xbar_tile.view.sdc flow/common/abstract.tcl \
+	  $(FLOW_HELPERS) -- "$(call layout_settings,tile)" '$(LIBS.$(1))'
+
+$(TILE_ABSTRACT)/xbar_tile_$(1).lib $(2) &: $(BUILD)/tile/stamps/abstract_$(1).sum
+	@echo "[tile] abstract $(1)"
+	@$(call layout_env,tile) LIBS='$(LIBS.$(1))' SDC=$(TILE_ABSTRACT)/xbar_tile.view.sdc \
+	  IN_FILE=$(TILE_PLACED) CORNER=$(1) OUT_LIB=$(TILE_ABSTRACT)/xbar_tile_$(1).lib OUT_LEF=$(2) \
+	  $(LAYPNR) flow/common/abstract.tcl > $(BUILD)/tile/logs/abstract_$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/tile/logs/abstract_$(1).log; exit 1; }
+endef
+$(eval $(call abstract_rules,ss,$(TILE_ABSTRACT)/xbar_tile.lef))
+$(eval $(call abstract_rules,ff,))
+
+abstract-tile: $(TILE_ABSTRACT)/xbar_tile.lef $(TILE_ABSTRACT)/xbar_tile_ss.lib $(TILE_ABSTRACT)/xbar_tile_ff.lib
+.PHONY: abstract-tile
+
+# equivalence of the placed tile netlist with the RTL. The checker refuses inputs in its working folder
+# and paths through links, so it runs in the real folder with its inputs one level below.
+EQ_DIR.tile = $(realpath $(BUILD))/tile/eqcheck
+
+$(BUILD)/tile/eqcheck/in/ref.v: $(RTL.tile) $(BUILD)/tile/synth.v
+	@mkdir -p $(@D)
+	@echo "[tile] equivalence reference"
+	@$(GATESYN) ref --top xbar_tile $(addprefix --lib ,$(LIBS.ss)) --remove-port scan_out \
+	  --findings $(@D)/ref.findings -o $@ $(RTL.tile) > $(BUILD)/tile/logs/eqcheck_ref.log 2>&1 \
+	  || { tail -20 $(BUILD)/tile/logs/eqcheck_ref.log; exit 1; }
+	@rm -rf $(@D)/stages
+	@cp -r $(BUILD)/tile/synth_stages $(@D)/stages
+
+$(BUILD)/tile/eqcheck/in/placed.v: $(TILE_PLACED)
+	@mkdir -p $(@D)
+	@python3 scripts/drop_output_port.py scan_out $(BUILD)/tile/$(call last_stage,tile).v $@
+
+$(BUILD)/tile/eqcheck/job.yaml: $(BUILD)/tile/eqcheck/in/ref.v $(BUILD)/tile/eqcheck/in/placed.v tools/tools.mk
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/placed.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'xbar_tile'" \
+	  "verilog_design2_top: 'xbar_tile'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS.ss),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $@
+
+eqcheck-tile: $(BUILD)/tile/eqcheck/job.yaml
+	cd $(EQ_DIR.tile) && $(EQCHECK) --config job.yaml
+.PHONY: eqcheck-tile
+
+
+# gate after placement: constraints that match nothing, unconstrained endpoints, illegal macros
+# and open supplies stop the flow
+define gate_rules
+gate-$(1): $(BUILD)/$(1)/$(call last_stage,$(1)).odb
+	@echo "[$(1)] gate"
+	@$(call layout_env,$(1)) LIBS='$(LIBS.ss) $(MACRO_LIBS.$(1))' SDC=$$(or $$(GATE_SDC),$(SDC_FUNC.$(1))) \
+	  IN_FILE=$(BUILD)/$(1)/$(call last_stage,$(1)).odb \
+	  $(LAYPNR) flow/common/gate.tcl > $(BUILD)/$(1)/logs/gate.log 2>&1 \
+	  || { grep -E 'GATE FAIL|ERROR' $(BUILD)/$(1)/logs/gate.log | head -40; exit 1; }
+	@tail -1 $(BUILD)/$(1)/logs/gate.log
+.PHONY: gate-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call gate_rules,$(level))))
