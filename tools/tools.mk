@@ -31,6 +31,7 @@ corner_libs = $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 LIBS.ss := $(call corner_libs,SS)
 LIBS.ff := $(call corner_libs,FF)
+LIBS.tt := $(call corner_libs,TT)
 
 # DFFHQx4 and the falling-edge flip-flops have no scan twin, and the flip-flops become SDFH cells only
 # after the floorplan. The smallest drive strengths are left out to keep pin access easy.
@@ -195,8 +196,10 @@ $(TILE_ABSTRACT)/xbar_tile_$(1).lib $(2) &: $(BUILD)/tile/stamps/abstract_$(1).s
 endef
 $(eval $(call abstract_rules,ss,$(TILE_ABSTRACT)/xbar_tile.lef))
 $(eval $(call abstract_rules,ff,))
+$(eval $(call abstract_rules,tt,))
 
-abstract-tile: $(TILE_ABSTRACT)/xbar_tile.lef $(TILE_ABSTRACT)/xbar_tile_ss.lib $(TILE_ABSTRACT)/xbar_tile_ff.lib
+abstract-tile: $(TILE_ABSTRACT)/xbar_tile.lef $(TILE_ABSTRACT)/xbar_tile_ss.lib $(TILE_ABSTRACT)/xbar_tile_ff.lib \
+  $(TILE_ABSTRACT)/xbar_tile_tt.lib
 .PHONY: abstract-tile
 
 # equivalence of the placed tile netlist with the RTL. The checker refuses inputs in its working folder
