@@ -1,0 +1,1 @@
+/^ *- in_data\[0\] /,/PLACED/ s/LAYER M4/LAYER M5/
