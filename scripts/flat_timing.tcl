@@ -1,0 +1,88 @@
+set_thread_count $::env(THREADS)
+
+# netlists, the block's linked into the top
+foreach library $::env(LIBS) {
+  read_liberty $library
+}
+foreach file $::env(NETLISTS) {
+  read_verilog $file
+}
+link_design $::env(TOP)
+
+set blocks [get_cells -filter "ref_name == $::env(BLOCK)" *]
+if {[llength $blocks] != $::env(BLOCK_COUNT)} {
+  error "[llength $blocks] instances of $::env(BLOCK) linked, $::env(BLOCK_COUNT) expected"
+}
+
+# parasitics of each level, the block's once for each of its instances
+proc read_parasitics {} {
+  if {$::env(SPEF_TOP) ne ""} {
+    read_spef $::env(SPEF_TOP)
+  }
+  if {$::env(SPEF_BLOCK) ne ""} {
+    foreach block [get_cells -filter "ref_name == $::env(BLOCK)" *] {
+      read_spef -path [get_full_name $block] $::env(SPEF_BLOCK)
+    }
+  }
+}
+
+# The parasitics are read again after the constraints, because a load set by the constraints is
+# timed wrongly until they are.
+read_parasitics
+if {$::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {$::env(CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+read_parasitics
+
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "parasitic annotation not reported"
+}
+
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+
+report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(PATHS)
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(PATHS)
+
+set result [open $::env(RESULT) w]
+puts $result "mode $::env(MODE)"
+puts $result "corner $::env(CORNER)"
+puts $result "clocks $::env(CLOCKS)"
+puts $result "parasitics_top [expr {$::env(SPEF_TOP) eq "" ? "none" : "extracted"}]"
+puts $result "parasitics_block [expr {$::env(SPEF_BLOCK) eq "" ? "none" : "extracted"}]"
+puts $result "instances [llength [get_cells -hierarchical *]]"
+puts $result "nets [llength [get_nets -hierarchical *]]"
+puts $result "unannotated_drivers $unannotated"
+puts $result "partial_drivers $partial"
+puts $result [format "setup_wns %.1f" $setup_wns]
+puts $result [format "setup_tns %.1f" $setup_tns]
+puts $result [format "hold_wns %.1f" $hold_wns]
+puts $result [format "hold_tns %.1f" $hold_tns]
+
+# insertion delay of the core clock at the rising-edge registers of both levels, midway between early
+# and late arrival, once the trees are propagated
+if {$::env(CLOCKS) eq "propagated"} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early ne "" && $late ne ""} {
+      lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {[llength $arrivals] > 0} {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $result [format "insertion_clk %d %.1f %.1f %.1f" [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+      $mean [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+puts $result "end"
+close $result
