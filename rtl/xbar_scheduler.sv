@@ -67,7 +67,7 @@ module xbar_scheduler
       drain_cmd[j] = (pending[j] != '0) & (credit[j] != '0) & ~issued[j] & (~active[j] | (&nibble[j][NIBBLE_COUNT_BITS-1:1]));
       beat_done[j] = active[j] & nibble[j][0];
       credit_in[j] = credit_pulse[j] & ready;
-      credit_drop[j] = credit_in[j] & (credit[j] == CREDIT_BITS'(MAX_CREDITS));
+      credit_drop[j] = credit_in[j] & (credit[j] == CREDIT_BITS'(MAX_CREDITS)) & ~drain_cmd[j];
       credit_add[j] = credit_in[j] & ~credit_drop[j];
     end
   end
