@@ -44,6 +44,7 @@
     "top": "xbar_tb",
     "files": [
       "model/xbar_model.sv",
+      "tb/xbar_bench.sv",
       "tb/xbar_tb.sv"
     ],
     "inc": [],
@@ -59,6 +60,7 @@
       "+test=reset_drain",
       "+test=reset_crossing",
       "+test=credits",
+      "+test=credit_at_drain",
       "+test=apb",
       "+test=random"
     ],
@@ -66,7 +68,9 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/xbar_model.sv",
-  "macros": ["xbar_tile"],
+  "macros": [
+    "xbar_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "tools/tools.mk",

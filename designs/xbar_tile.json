@@ -34,6 +34,7 @@
       "rtl/xbar_apb.sv",
       "rtl/xbar_core.sv",
       "model/xbar_model.sv",
+      "tb/xbar_bench.sv",
       "tb/xbar_tb.sv"
     ],
     "inc": [],
@@ -50,6 +51,7 @@
       "+test=reset_drain",
       "+test=reset_crossing",
       "+test=credits",
+      "+test=credit_at_drain",
       "+test=apb",
       "+test=random"
     ],
