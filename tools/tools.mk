@@ -52,11 +52,23 @@ SDC_FUNC.tile := constraints/xbar_tile.func.sdc
 SDC_SHIFT.tile := constraints/xbar_tile.shift.sdc
 SDC_FUNC.core := constraints/xbar_core.func.sdc
 SDC_SHIFT.core := constraints/xbar_core.shift.sdc
-STAGES.tile ?= floorplan pdn scan gplace dplace
+STAGES.tile ?= floorplan pdn scan gplace dplace cts groute droute eco final
 STAGES.core ?= floorplan pdn scan gplace dplace
 
+# Stages from the clock tree on are timed at the slow, fast and typical corners from the layout's own
+# constraints, and those after the tree's own stage count the port budgets from its mean arrival.
+SDC_LAYOUT.tile := constraints/xbar_tile.flow.sdc
+CORNER_STAGES.tile ?= cts groute droute eco final
+TREE_STAGES.tile ?= groute droute eco final
+
+# the stage whose database the placement reports, pictures, gate and equivalence check read
+PLACED_STAGE.tile := dplace
+
+# scripts that a stage sources besides its own, which its hash takes in
+SOURCES.tile.final := flow/tile/scan_report.tcl
+
 # the script that stitches the scan chains by location, run after the first global placement
-SCAN_STITCH.tile ?=
+SCAN_STITCH.tile ?= flow/tile/scan_stitch.tcl
 SCAN_STITCH.core ?=
 
 # Views of the hardened tile, which the top places as macros, and the Liberty that synthesis may read for
@@ -78,6 +90,12 @@ $(foreach level,$(LEVELS),\
     $(eval PREVIOUS.$(level).$(stage) := $(previous))\
     $(eval previous := $(BUILD)/$(level)/$(stage).odb)))
 last_stage = $(lastword $(STAGES.$(1)))
+placed_stage = $(or $(PLACED_STAGE.$(1)),$(call last_stage,$(1)))
+
+stage_sdc = $(if $(filter $(2),$(CORNER_STAGES.$(1))),$(SDC_LAYOUT.$(1)),$(SDC_FUNC.$(1)))
+stage_corners = $(if $(filter $(2),$(CORNER_STAGES.$(1))),\
+  LIBS_FAST='$(LIBS.ff) $(MACRO_LIBS_FAST.$(1))' LIBS_TYPICAL='$(LIBS.tt) $(MACRO_LIBS_TYPICAL.$(1))')
+stage_tree = $(if $(filter $(2),$(TREE_STAGES.$(1))),CLOCK_TREE_BUILT=1)
 
 # settings that every layout session of a level takes from the environment
 layout_settings = DESIGN_TOP=$(TOP.$(1)) LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
@@ -113,14 +131,15 @@ endef
 define stage_rules
 $(BUILD)/$(1)/stamps/$(2).sum: $(call previous_stage,$(1),$(2)) $(MACRO_LEFS.$(1)) $(MACRO_LIBS.$(1)) FORCE
 	@$(STAGE_HASH) $$@ $$< $(call stage_script,$(1),$(2)) $(FLOW_HELPERS) $(SDC_FUNC.$(1)) \
-	  $(SCAN_STITCH.$(1)) $(MACRO_LEFS.$(1)) $(MACRO_LIBS.$(1)) -- \
-	  "$(call layout_settings,$(1))" '$(LIBS.ss)'
+	  $(call stage_sdc,$(1),$(2)) $(SCAN_STITCH.$(1)) $(SOURCES.$(1).$(2)) $(MACRO_LEFS.$(1)) $(MACRO_LIBS.$(1)) -- \
+	  "$(call layout_settings,$(1))" '$(LIBS.ss)' "$(call stage_corners,$(1),$(2))" '$(call stage_tree,$(1),$(2))'
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	@echo "[$(1)] $(2)"
 	@start=$$$$(date +%s); \
-	$(call layout_env,$(1)) LIBS='$(LIBS.ss) $(MACRO_LIBS.$(1))' SDC=$(SDC_FUNC.$(1)) \
+	$(call layout_env,$(1)) LIBS='$(LIBS.ss) $(MACRO_LIBS.$(1))' SDC=$(call stage_sdc,$(1),$(2)) \
+	  $(call stage_corners,$(1),$(2)) $(call stage_tree,$(1),$(2)) \
 	  IN_FILE=$(call previous_stage,$(1),$(2)) OUT_DB=$$@ STAGE=$(2) \
 	  $(LAYPNR) $(call stage_script,$(1),$(2)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
@@ -130,19 +149,35 @@ $(2)-$(1): $(BUILD)/$(1)/$(2).odb
 .PHONY: $(2)-$(1)
 endef
 
-# timing reports of the last stage, one session for each mode
+# timing reports of the placed stage, one session for each mode
 define report_rules
-$(BUILD)/$(1)/stamps/report_$(2).sum: $(BUILD)/$(1)/$(call last_stage,$(1)).odb FORCE
+$(BUILD)/$(1)/stamps/report_$(2).sum: $(BUILD)/$(1)/$(call placed_stage,$(1)).odb FORCE
 	@$(STAGE_HASH) $$@ $$< flow/common/report.tcl $(FLOW_HELPERS) $(3) $(MACRO_LIBS.$(1)) -- \
 	  "$(call layout_settings,$(1))" '$(LIBS.ss)'
 
 $(BUILD)/$(1)/reports/place_$(2).txt: $(BUILD)/$(1)/stamps/report_$(2).sum
 	@echo "[$(1)] report $(2)"
 	@$(call layout_env,$(1)) LIBS='$(LIBS.ss) $(MACRO_LIBS.$(1))' SDC=$(3) MODE=$(2) \
-	  IN_FILE=$(BUILD)/$(1)/$(call last_stage,$(1)).odb REPORT=$$@ \
+	  IN_FILE=$(BUILD)/$(1)/$(call placed_stage,$(1)).odb REPORT=$$@ \
 	  $(LAYPNR) flow/common/report.tcl > $(BUILD)/$(1)/logs/report_$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/report_$(2).log; exit 1; }
 	@grep -E '^(mode|wns|tns|cells|utilization|slvt)' $$@
+endef
+
+# timing reports of the routed layout, one session for each mode, at the three corners
+define routed_report_rules
+$(BUILD)/$(1)/stamps/routed_report_$(2).sum: $(BUILD)/$(1)/$(call last_stage,$(1)).odb FORCE
+	@$(STAGE_HASH) $$@ $$< flow/common/report.tcl $(FLOW_HELPERS) $(3) $(MACRO_LIBS.$(1)) -- \
+	  "$(call layout_settings,$(1))" '$(LIBS.ss)' "$(call stage_corners,$(1),$(call last_stage,$(1)))"
+
+$(BUILD)/$(1)/reports/routed_$(2).txt: $(BUILD)/$(1)/stamps/routed_report_$(2).sum
+	@echo "[$(1)] routed report $(2)"
+	@$(call layout_env,$(1)) LIBS='$(LIBS.ss) $(MACRO_LIBS.$(1))' SDC=$(3) MODE=$(2) \
+	  $(call stage_corners,$(1),$(call last_stage,$(1))) CLOCK_TREE_BUILT=1 \
+	  IN_FILE=$(BUILD)/$(1)/$(call last_stage,$(1)).odb REPORT=$$@ \
+	  $(LAYPNR) flow/common/report.tcl > $(BUILD)/$(1)/logs/routed_report_$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/routed_report_$(2).log; exit 1; }
+	@grep -E '^(mode|corner|cells|utilization|slvt)' $$@
 endef
 
 # pictures, drawn by OpenROAD from a stage's DEF
@@ -161,8 +196,13 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES.$(level)),$(eval $(call stage
 $(foreach level,$(LEVELS),$(eval $(call report_rules,$(level),func,$(SDC_FUNC.$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call report_rules,$(level),shift,$(SDC_SHIFT.$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),floorplan,pdn)))
-$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),placement,$(call last_stage,$(level)))))
-$(eval $(call picture_rules,tile,rows,$(call last_stage,tile)))
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),placement,$(call placed_stage,$(level)))))
+$(eval $(call picture_rules,tile,rows,$(call placed_stage,tile)))
+$(eval $(call picture_rules,tile,clock,$(call last_stage,tile)))
+$(eval $(call picture_rules,tile,routing,$(call last_stage,tile)))
+$(eval $(call picture_rules,tile,layout,$(call last_stage,tile)))
+$(eval $(call routed_report_rules,tile,func,$(SDC_FUNC.tile)))
+$(eval $(call routed_report_rules,tile,shift,$(SDC_SHIFT.tile)))
 
 define level_targets
 floorplan-$(1): $(BUILD)/$(1)/pictures/floorplan.png
@@ -173,24 +213,40 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 place-tile: $(BUILD)/tile/pictures/rows.png
 
-# abstract of the tile for the top's floorplan: LEF, and one Liberty for each corner, each written in a
-# session of its own from an SDC without the driving cells
+# The routed tile is streamed to GDS by KLayout with the platform's layer map, its standard cells kept as
+# instances of the kit's cell layouts.
+KLAYOUT_PYTHON ?= python3
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+TILE_ROUTED := $(BUILD)/tile/$(call last_stage,tile).odb
+
+$(BUILD)/tile/final.gds: $(TILE_ROUTED) scripts/def_to_gds.py
+	@echo "[tile] gds"
+	@$(KLAYOUT_PYTHON) scripts/def_to_gds.py --tech $(KLAYOUT_TECH) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --def $(basename $(TILE_ROUTED)).def --top xbar_tile --out $@ \
+	  > $(BUILD)/tile/logs/gds.log 2>&1 || { tail -20 $(BUILD)/tile/logs/gds.log; exit 1; }
+
+route-tile: $(BUILD)/tile/final.gds $(BUILD)/tile/reports/routed_func.txt $(BUILD)/tile/reports/routed_shift.txt \
+  $(BUILD)/tile/pictures/clock.png $(BUILD)/tile/pictures/routing.png $(BUILD)/tile/pictures/layout.png
+.PHONY: route-tile
+
+# abstract of the tile for the top: LEF, and one Liberty for each corner, each written from the routed
+# layout in a session of its own, from an SDC without the driving cells
 TILE_ABSTRACT := $(BUILD)/tile/abstract
-TILE_PLACED := $(BUILD)/tile/$(call last_stage,tile).odb
 
 $(TILE_ABSTRACT)/xbar_tile.view.sdc: $(SDC_FUNC.tile)
 	@mkdir -p $(@D)
 	@sed '/^set_driving_cell/d' $< > $@
 
 define abstract_rules
-$(BUILD)/tile/stamps/abstract_$(1).sum: $(TILE_PLACED) $(TILE_ABSTRACT)/xbar_tile.view.sdc FORCE
-	@$(STAGE_HASH) $$@ $(TILE_PLACED) $(TILE_ABSTRACT)/xbar_tile.view.sdc flow/common/abstract.tcl \
+$(BUILD)/tile/stamps/abstract_$(1).sum: $(TILE_ROUTED) $(TILE_ABSTRACT)/xbar_tile.view.sdc FORCE
+	@$(STAGE_HASH) $$@ $(TILE_ROUTED) $(TILE_ABSTRACT)/xbar_tile.view.sdc flow/common/abstract.tcl \
 	  $(FLOW_HELPERS) -- "$(call layout_settings,tile)" '$(LIBS.$(1))'
 
 $(TILE_ABSTRACT)/xbar_tile_$(1).lib $(2) &: $(BUILD)/tile/stamps/abstract_$(1).sum
 	@echo "[tile] abstract $(1)"
-	@$(call layout_env,tile) LIBS='$(LIBS.$(1))' SDC=$(TILE_ABSTRACT)/xbar_tile.view.sdc \
-	  IN_FILE=$(TILE_PLACED) CORNER=$(1) OUT_LIB=$(TILE_ABSTRACT)/xbar_tile_$(1).lib OUT_LEF=$(2) \
+	@$(call layout_env,tile) LIBS='$(LIBS.$(1))' SDC=$(TILE_ABSTRACT)/xbar_tile.view.sdc CLOCK_TREE_BUILT=1 \
+	  IN_FILE=$(TILE_ROUTED) CORNER=$(1) OUT_LIB=$(TILE_ABSTRACT)/xbar_tile_$(1).lib OUT_LEF=$(2) \
 	  $(LAYPNR) flow/common/abstract.tcl > $(BUILD)/tile/logs/abstract_$(1).log 2>&1 \
 	  || { tail -30 $(BUILD)/tile/logs/abstract_$(1).log; exit 1; }
 endef
@@ -201,6 +257,23 @@ $(eval $(call abstract_rules,tt,))
 abstract-tile: $(TILE_ABSTRACT)/xbar_tile.lef $(TILE_ABSTRACT)/xbar_tile_ss.lib $(TILE_ABSTRACT)/xbar_tile_ff.lib \
   $(TILE_ABSTRACT)/xbar_tile_tt.lib
 .PHONY: abstract-tile
+
+# hand-off views of the tile: GDS, LEF, Liberty at each corner, netlist, parasitics and the constraints of
+# both modes
+TILE_HANDOFF := $(BUILD)/tile/handoff
+TILE_HANDOFF_VIEWS := $(addprefix $(TILE_ABSTRACT)/,xbar_tile.lef xbar_tile_ss.lib xbar_tile_tt.lib xbar_tile_ff.lib) \
+  $(BUILD)/tile/final.gds $(basename $(TILE_ROUTED)).v $(basename $(TILE_ROUTED)).spef $(SDC_FUNC.tile) $(SDC_SHIFT.tile)
+
+$(basename $(TILE_ROUTED)).v $(basename $(TILE_ROUTED)).spef: $(TILE_ROUTED) ;
+
+handoff-tile: $(TILE_HANDOFF_VIEWS)
+	@mkdir -p $(TILE_HANDOFF)
+	@cp $(filter-out %.v %.spef %.gds,$(TILE_HANDOFF_VIEWS)) $(TILE_HANDOFF)/
+	@cp $(BUILD)/tile/final.gds $(TILE_HANDOFF)/xbar_tile.gds
+	@cp $(basename $(TILE_ROUTED)).v $(TILE_HANDOFF)/xbar_tile.v
+	@cp $(basename $(TILE_ROUTED)).spef $(TILE_HANDOFF)/xbar_tile.spef
+	@ls $(TILE_HANDOFF)
+.PHONY: handoff-tile
 
 # equivalence of the placed tile netlist with the RTL. The checker refuses inputs in its working folder
 # and paths through links, so it runs in the real folder with its inputs one level below.
@@ -215,9 +288,9 @@ $(BUILD)/tile/eqcheck/in/ref.v: $(RTL.tile) $(BUILD)/tile/synth.v
 	@rm -rf $(@D)/stages
 	@cp -r $(BUILD)/tile/synth_stages $(@D)/stages
 
-$(BUILD)/tile/eqcheck/in/placed.v: $(TILE_PLACED)
+$(BUILD)/tile/eqcheck/in/placed.v: $(BUILD)/tile/$(call placed_stage,tile).odb
 	@mkdir -p $(@D)
-	@python3 scripts/drop_output_port.py scan_out $(BUILD)/tile/$(call last_stage,tile).v $@
+	@python3 scripts/drop_output_port.py scan_out $(BUILD)/tile/$(call placed_stage,tile).v $@
 
 $(BUILD)/tile/eqcheck/job.yaml: $(BUILD)/tile/eqcheck/in/ref.v $(BUILD)/tile/eqcheck/in/placed.v tools/tools.mk
 	@printf '%s\n' \
@@ -246,10 +319,10 @@ eqcheck-tile: $(BUILD)/tile/eqcheck/job.yaml
 # gate after placement: constraints that match nothing, unconstrained endpoints, illegal macros
 # and open supplies stop the flow
 define gate_rules
-gate-$(1): $(BUILD)/$(1)/$(call last_stage,$(1)).odb
+gate-$(1): $(BUILD)/$(1)/$(call placed_stage,$(1)).odb
 	@echo "[$(1)] gate"
 	@$(call layout_env,$(1)) LIBS='$(LIBS.ss) $(MACRO_LIBS.$(1))' SDC=$$(or $$(GATE_SDC),$(SDC_FUNC.$(1))) \
-	  IN_FILE=$(BUILD)/$(1)/$(call last_stage,$(1)).odb \
+	  IN_FILE=$(BUILD)/$(1)/$(call placed_stage,$(1)).odb \
 	  $(LAYPNR) flow/common/gate.tcl > $(BUILD)/$(1)/logs/gate.log 2>&1 \
 	  || { grep -E 'GATE FAIL|ERROR' $(BUILD)/$(1)/logs/gate.log | head -40; exit 1; }
 	@tail -1 $(BUILD)/$(1)/logs/gate.log
