@@ -11,6 +11,18 @@ proc draw {} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
   }
+  if {$::env(VIEW) eq "clock"} {
+    # the routed clock nets alone
+    gui::set_display_controls "Instances/*" visible false
+    foreach kind {Signal Power Ground Reset} {
+      gui::set_display_controls "Nets/$kind" visible false
+    }
+    gui::set_display_controls "Nets/Clock" visible true
+  }
+  if {$::env(VIEW) eq "routing"} {
+    # the routed signal and clock wires without the cells
+    gui::set_display_controls "Instances/*" visible false
+  }
   if {$::env(VIEW) eq "rows"} {
     # each output row in one of eight colours in turn from south to north, the input registers in white
     gui::set_display_controls "Layers/*" visible false
