@@ -12,7 +12,8 @@ TILE_FLOORPLAN_DEF := $(wildcard $(BUILD)/tile/floorplan.def)
 
 ifeq ($(words $(wildcard $(TILE_ABSTRACT_DIR)/xbar_tile.lef $(TILE_ABSTRACT_DIR)/xbar_tile_ss.lib)),2)
 TILE_SOURCE_DIR := $(TILE_ABSTRACT_DIR)
-TILE_VIEWS := xbar_tile.lef xbar_tile_ss.lib $(notdir $(wildcard $(TILE_ABSTRACT_DIR)/xbar_tile_ff.lib))
+TILE_VIEWS := xbar_tile.lef xbar_tile_ss.lib $(notdir $(wildcard $(TILE_ABSTRACT_DIR)/xbar_tile_ff.lib \
+  $(TILE_ABSTRACT_DIR)/xbar_tile_tt.lib))
 else
 TILE_SOURCE_DIR := $(TILE_PLACEHOLDER_DIR)
 TILE_VIEWS := xbar_tile.lef xbar_tile_ss.lib
@@ -37,6 +38,7 @@ $(TILE_PLACEHOLDER_DIR)/xbar_tile_ss.lib: $(TILE_PLACEHOLDER_DIR)/xbar_tile.lef
 
 # The broadcast repeaters are placed by hand between the scan swap and global placement.
 STAGES.core := floorplan pdn scan repeaters gplace dplace
+SCAN_STITCH.core := flow/core/scan_stitch.tcl
 
 # every step of the top reads the tile's views
 $(BUILD)/core/stamps/synth.sum: $(MACRO_LEFS.core) $(MACRO_LIBS.core)
@@ -58,7 +60,113 @@ $(BUILD)/core/pictures/core_placement.png: $(BUILD)/core/dplace.odb flow/core/pi
 	@mkdir -p $(@D)
 	$(call core_picture,dplace,placement)
 
+$(BUILD)/core/pictures/core_clock.png: $(BUILD)/core/final.odb flow/core/picture.tcl
+	@mkdir -p $(@D)
+	$(call core_picture,final,clock)
+$(BUILD)/core/pictures/core_routing.png: $(BUILD)/core/final.odb flow/core/picture.tcl
+	@mkdir -p $(@D)
+	$(call core_picture,final,routing)
+$(BUILD)/core/pictures/core_layout.png: $(BUILD)/core/final.odb flow/core/picture.tcl
+	@mkdir -p $(@D)
+	$(call core_picture,final,layout)
+
 floorplan-core: $(BUILD)/core/pictures/core_floorplan.png $(BUILD)/core/pictures/core_grid.png
 place-core: $(BUILD)/core/reports/place_func.txt $(BUILD)/core/reports/place_shift.txt \
   $(BUILD)/core/pictures/core_placement.png
 .PHONY: floorplan-core place-core
+
+# Stages after placement time the slow and fast corners in one session, with the tiles' own views
+# at each. Each reads the previous stage's database and writes its own.
+TILE_LIB_FAST.core := $(TILE_VIEWS_DIR)/xbar_tile_ff.lib
+CORNER_STAGES.core := cts grt route eco
+CORNER_PREVIOUS.cts := $(BUILD)/core/dplace.odb
+CORNER_PREVIOUS.grt := $(BUILD)/core/cts.odb
+CORNER_PREVIOUS.route := $(BUILD)/core/grt.odb
+CORNER_PREVIOUS.eco := $(BUILD)/core/route.odb
+
+corner_env = $(call layout_env,core) LIBS='$(LIBS.ss) $(MACRO_LIBS.core)' \
+  LIBS_FAST='$(LIBS.ff) $(TILE_LIB_FAST.core)' TILE_LIB=$(MACRO_LIBS.core) \
+  TILE_LIB_FAST=$(TILE_LIB_FAST.core) SDC=$(SDC_FUNC.core) SDC_SHIFT=$(SDC_SHIFT.core)
+
+define corner_stage_rules
+$(BUILD)/core/stamps/$(1).sum: $(CORNER_PREVIOUS.$(1)) $(MACRO_LIBS.core) $(TILE_LIB_FAST.core) FORCE
+	@$$(STAGE_HASH) $$@ $$< flow/core/$(1).tcl flow/core/corners.tcl $$(SDC_FUNC.core) \
+	  $(MACRO_LIBS.core) $(TILE_LIB_FAST.core) -- "$$(call layout_settings,core)" '$$(LIBS.ss)' '$$(LIBS.ff)'
+
+$(BUILD)/core/$(1).odb: $(BUILD)/core/stamps/$(1).sum
+	@mkdir -p $(BUILD)/core/reports $(BUILD)/core/logs
+	@echo "[core] $(1)"
+	@start=$$$$(date +%s); \
+	$$(corner_env) IN_FILE=$(CORNER_PREVIOUS.$(1)) OUT_DB=$$@ STAGE=$(1) \
+	  $$(LAYPNR) flow/core/$(1).tcl > $(BUILD)/core/logs/$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/core/logs/$(1).log; exit 1; }; \
+	echo "[core] $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(BUILD)/core/logs/$(1).time
+
+$(1)-core: $(BUILD)/core/$(1).odb
+.PHONY: $(1)-core
+endef
+$(foreach stage,$(CORNER_STAGES.core),$(eval $(call corner_stage_rules,$(stage))))
+
+# the routed top: database, DEF, netlist and parasitics
+$(BUILD)/core/stamps/final.sum: $(BUILD)/core/eco.odb FORCE
+	@$(STAGE_HASH) $@ $< flow/core/final.tcl flow/core/corners.tcl -- "$(call layout_settings,core)"
+
+$(BUILD)/core/final.odb $(BUILD)/core/final.def $(BUILD)/core/final.v $(BUILD)/core/final.spef &: \
+  $(BUILD)/core/stamps/final.sum
+	@echo "[core] final"
+	@$(corner_env) IN_FILE=$(BUILD)/core/eco.odb OUT_DB=$(BUILD)/core/final.odb \
+	  $(LAYPNR) flow/core/final.tcl > $(BUILD)/core/logs/final.log 2>&1 \
+	  || { tail -30 $(BUILD)/core/logs/final.log; exit 1; }
+
+# The GDS holds the top's wires and the cells as instances of the kit's layouts and of the tile's
+# own GDS.
+TILE_GDS := $(BUILD)/tile/final.gds
+$(BUILD)/core/final.gds: $(BUILD)/core/final.def $(TILE_GDS) flow/core/merge_gds.py
+	@echo "[core] gds"
+	@$(KLAYOUT_PYTHON) flow/core/merge_gds.py --tech $(KLAYOUT_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS.core)) $(addprefix --cells ,$(CELL_GDS)) \
+	  --macro xbar_tile=$(TILE_GDS) --def $(BUILD)/core/final.def --top xbar_core --out $@ \
+	  > $(BUILD)/core/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/core/logs/gds.log; exit 1; }
+
+# Timing of the routed top in each mode at each corner, one session each, as the sign-off reads it.
+# The slow session of each mode also writes the constraints as they apply to this layout.
+ROUTED_LIBS.ss = $(LIBS.ss) $(MACRO_LIBS.core)
+ROUTED_LIBS.ff = $(LIBS.ff) $(TILE_VIEWS_DIR)/xbar_tile_ff.lib
+ROUTED_LIBS.tt = $(LIBS.tt) $(TILE_VIEWS_DIR)/xbar_tile_tt.lib
+ROUTED_SDC.func = $(SDC_FUNC.core)
+ROUTED_SDC.shift = $(SDC_SHIFT.core)
+
+define routed_core_rules
+$(BUILD)/core/reports/routed_$(1)_$(2).txt: $(BUILD)/core/final.odb flow/core/routed_report.tcl \
+  flow/core/balance.tcl $(TILE_VIEWS_DIR)/xbar_tile_$(2).lib
+	@echo "[core] routed report $(1) $(2)"
+	@$$(call layout_env,core) LIBS='$$(ROUTED_LIBS.$(2))' TILE_LIB=$(TILE_VIEWS_DIR)/xbar_tile_$(2).lib \
+	  SDC=$$(ROUTED_SDC.$(1)) MODE=$(1) CORNER=$(2) IN_FILE=$(BUILD)/core/final.odb \
+	  SPEF=$(BUILD)/core/final.spef REPORT=$$@ SDC_OUT=$(BUILD)/core/reports/routed_$(1)_$(2).sdc \
+	  $$(LAYPNR) flow/core/routed_report.tcl > $(BUILD)/core/logs/routed_report_$(1)_$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/core/logs/routed_report_$(1)_$(2).log; exit 1; }
+	@head -3 $$@
+endef
+ROUTED_REPORTS.core := $(foreach mode,func shift,$(foreach corner,ss ff tt,\
+  $(BUILD)/core/reports/routed_$(mode)_$(corner).txt))
+$(foreach mode,func shift,$(foreach corner,ss ff tt,$(eval $(call routed_core_rules,$(mode),$(corner)))))
+
+# hand-off views of the top
+HANDOFF.core := $(BUILD)/core/handoff
+$(HANDOFF.core)/xbar_core.gds: $(BUILD)/core/final.gds
+$(HANDOFF.core)/xbar_core.v: $(BUILD)/core/final.v
+$(HANDOFF.core)/xbar_core.spef: $(BUILD)/core/final.spef
+$(HANDOFF.core)/xbar_core.func.sdc: $(BUILD)/core/reports/routed_func_ss.txt
+$(HANDOFF.core)/xbar_core.shift.sdc: $(BUILD)/core/reports/routed_shift_ss.txt
+$(HANDOFF.core)/xbar_core.gds $(HANDOFF.core)/xbar_core.v $(HANDOFF.core)/xbar_core.spef:
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF.core)/xbar_core.%.sdc:
+	@mkdir -p $(@D)
+	cp $(BUILD)/core/reports/routed_$*_ss.sdc $@
+
+route-core: $(BUILD)/core/final.gds $(ROUTED_REPORTS.core) $(addprefix $(BUILD)/core/pictures/core_,clock.png \
+  routing.png layout.png)
+handoff-core: $(addprefix $(HANDOFF.core)/xbar_core,.gds .v .spef .func.sdc .shift.sdc)
+.PHONY: route-core handoff-core
