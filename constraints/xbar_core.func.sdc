@@ -42,10 +42,21 @@ set_input_delay {*}$core_outside -min 0 [get_ports eg_credit*]
 # east: scan ports. They carry data only while the chains shift, and in functional operation they
 # are held to a nominal 100 ps outside, which leaves the wiring to the farthest tile most of the
 # tile's own 600 ps.
-set_input_delay {*}$core_outside -max 100 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 100 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# The last chain holds the APB block's registers and shifts on apb_clk, the others on clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 100 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 100 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb_outside -max 100 [get_ports {scan_in[35]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[35]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[35]}]
 
 # east: APB port
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]

@@ -41,10 +41,21 @@ set_input_delay {*}$core_outside -min 0 [get_ports eg_credit*]
 
 # east: scan ports, which run straight to the tiles' chains and leave them 1 ns of their own 3 ns
 # budget outside the tile for the wiring across the band
-set_input_delay {*}$core_outside -max 2000 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 2000 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# The last chain holds the APB block's registers and shifts on apb_clk, the others on clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 2000 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 2000 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb_outside -max 2000 [get_ports {scan_in[35]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb_outside -max 2000 [get_ports {scan_out[35]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[35]}]
 
 # east: APB port
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]

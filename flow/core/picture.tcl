@@ -15,7 +15,7 @@ proc draw {} {
   set band [list 0 [expr {$middle - 0.9 * $width}] $width [expr {$middle + 0.9 * $width}]]
 
   gui::set_display_controls "Misc/Instances/*" visible false
-  if {$::env(VIEW) ne "grid"} {
+  if {$::env(VIEW) ni {grid layout}} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     foreach layer {M8 M9 V7 V8} {
@@ -39,6 +39,20 @@ proc draw {} {
         gui::highlight_inst [$inst getName] 4
       } else {
         gui::highlight_inst [$inst getName] 5
+      }
+    }
+  }
+
+  # the clock nets alone, with the trunk buffers and the band's tree cells marked
+  if {$::env(VIEW) eq "clock"} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string match clock_* $name]} {
+        gui::highlight_inst $name 0
+      } elseif {[string match clkbuf* $name] || [string match ICG* [[$inst getMaster] getName]]} {
+        gui::highlight_inst $name 2
       }
     }
   }
