@@ -143,10 +143,12 @@ Scan hook-up
 ------------
 
 The block has 36 chains, each with its own ``scan_in`` and ``scan_out`` bit on the band's east edge:
-32 in the tiles (about 1,404 flip-flops each at 24 beats), 3 in the band on ``clk`` (about 1,040) and one
-in the band on ``apb_clk`` (about 250). ``scan_en`` selects shift and opens every clock gate through its
-test enable. Shift runs at 100 MHz on both clocks, and ``scan_en`` must be low in function. The chain
-order comes with the netlist.
+32 in the tiles (1,596 or 1,597 flip-flops each), 3 in the band on ``clk`` (1,045, 1,045 and 1,044) and
+one in the band on ``apb_clk`` (239). ``scan_en`` selects shift and opens every clock gate through its
+test enable. Shift runs at 100 MHz on both clocks, and ``scan_en`` must be low in function. Every scan
+flip-flop shifts from its inverted output, so a bit changes polarity at each register of a chain and at
+each inverter between two of them. The chain order and the inversions along each chain follow from the
+netlist, and the scan stitching of each level reports them.
 
 What the integrator must hold
 -----------------------------

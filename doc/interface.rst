@@ -112,7 +112,7 @@ Matching
 In cycle 0 the core samples, for every input ``i`` and output ``j``, the request bit ``ig_req[24i+j]``,
 the input enable ``IN_ENABLE[i]`` and the eligibility of output ``j``. The enables are the core's copy
 of the registers (see `Configuration`_). Output ``j`` is eligible when ``OUT_ENABLE[j]`` is set and its
-occupancy in cycle 0 is at most ``BUFFER_BEATS - 8`` beats (16 at the planned depth of 24). The pair
+occupancy in cycle 0 is at most ``BUFFER_BEATS - 8`` beats (20 at the depth of 28). The pair
 ``(i, j)`` is requested in this frame when the request bit, the input enable and the output's
 eligibility are all set. These values hold for all three iterations of the frame.
 
@@ -269,9 +269,9 @@ Event                          Seen at the ports
 =============================  ====================================================================
 ``rst_n`` falls                From the third rising edge of ``clk``: ``core_ready``, ``ig_frame``,
                                ``ig_grant_valid``, ``eg_valid`` and ``eg_first`` low,
-                               ``ig_grant_port`` 0. From the fourth: ``eg_data`` 0. A cell in progress
-                               is cut short, and between the two edges ``eg_data`` may carry its next
-                               nibble.
+                               ``ig_grant_port`` 0. From the fifth: ``eg_data`` 0. A cell in progress
+                               is cut short, and at the third and fourth edges ``eg_data`` may take
+                               its next two nibbles.
 ``rst_n`` low                  ``ig_req``, ``ig_data`` and ``eg_credit`` are ignored. The APB slave
                                answers as usual, with the snapshots at 0 and ``CFG_BUSY`` at 1.
 ``rst_n`` rises                The core leaves reset at the second rising edge of ``clk``.

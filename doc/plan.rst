@@ -24,16 +24,21 @@ design behind them.
 Levels and parameters
 ---------------------
 
-======  ==============  ======================================  ==============================  =================
+======  ==============  ======================================  ==============================  ==================
 Level   Module          Instances                               Routing layers                  Planned instances
-======  ==============  ======================================  ==============================  =================
-top     ``xbar_core``   1                                       signals M1 to M7, supply to M9  17,000 of its own
-tile    ``xbar_tile``   8, ``u_tile[0..7].u_slice``, hardened   M1 to M6                        28,000 each
-======  ==============  ======================================  ==============================  =================
+======  ==============  ======================================  ==============================  ==================
+top     ``xbar_core``   1                                       signals M1 to M7, supply to M9  31,200 of its own
+tile    ``xbar_tile``   8, ``u_tile[0..7].u_slice``, hardened   M1 to M6                        19,300 each
+======  ==============  ======================================  ==============================  ==================
 
 An instance count is the number of placed standard cells without fill, decap and taps. The top's count
-includes its port buffers and the repeaters in the channels. Tile ``k`` switches bits ``[8k+7:8k]`` of
-every beat. The planned counts are corrected by the count by unit in `Size by unit`_.
+includes its port buffers, the broadcast repeaters, the clock trunk, the scan enable tree and the hold and
+repair buffers of its layout. Tile ``k`` switches bits ``[8k+7:8k]`` of every beat. The planned counts
+are those of the built design, 19,307 per tile and 31,192 for the top, and `Size by unit`_ gives them by
+unit.
+
+The RTL is frozen at the commit that the README names. An RTL change after it needs a reason from a
+report, a review or a failing test.
 
 The parameters are fixed in the package ``xbar_pkg``. The tile is instantiated without parameter override.
 
@@ -45,8 +50,8 @@ Parameter         Value  Meaning
 ``CELL_BEATS``    8      beats per cell
 ``ITERATIONS``    3      iSLIP iterations per frame
 ``LAUNCH_DELAY``  4      cycles from the grant at the pins to beat 0 at the west pins
-``BUFFER_BEATS``  24     cell buffer depth per output in beats, set within 20 to 28 after the first
-                         synthesis
+``BUFFER_BEATS``  28     cell buffer depth per output in beats, 20 to 28 allowed, set after the first
+                         synthesis to the value nearest the estimate of 28,000 instances per tile
 ``MAX_CREDITS``   31     most cell slots that one egress link may announce
 ``TILE_CHAINS``   4      scan chains per tile
 ``CORE_CHAINS``   3      scan chains of the band on ``clk``
@@ -78,8 +83,9 @@ Cycle  Band                                                                Tiles
 =====  ==================================================================  =======================================================
 0      requests, input enables and output eligibility sampled
 1      grant arbitration of iteration 1, OR of all requests registered
-2      accept arbitration of iteration 1, pointers of accepted pairs load
-3, 4   grant and accept arbitration of iteration 2
+2      accept arbitration of iteration 1
+3, 4   grant and accept arbitration of iteration 2, pointers of the pairs
+       of iteration 1 load in cycle 3
 5, 6   grant and accept of iteration 3, grant and match registers load
 7      grant pulse at the west pins, 8 beats reserved per matched output
 8      occupancy above zero raises the tile clock enable
@@ -101,20 +107,22 @@ Matcher
 -------
 
 ``xbar_matcher`` holds the frame counter (``phase``, 0 to 7), the request registers, 24 grant and 24
-accept arbiters, the grant and accept pointers, the matched flags of iterations 1 and 2 and the grant
-registers. The matching rule itself is given in the interface specification, section Matching. The
-counter is held at 7 while ``core_ready`` is low, so the first frame starts in the cycle after
+accept arbiters, the grant and accept pointers, the matched flags and partners of iterations 1 and 2 and
+the grant registers. The matching rule itself is given in the interface specification, section Matching.
+The counter is held at 7 while ``core_ready`` is low, so the first frame starts in the cycle after
 ``core_ready`` rises.
 
 In cycle 0 the request registers load ``ig_req`` with no logic between pin and register. In the same
 cycle the input enables and the eligibility of each output (8 free beats and the output enabled) load
 into registers that hold for the whole frame. The grant stage of iteration 1 is clocked in cycle 1 of
 every frame and registers the OR of all live requests (``any_request``) beside its grants. The later
-stages, accept of iterations 1 and 2, grant of iterations 2 and 3, and the pointers, are clocked only in
-their own cycle of a frame in which ``any_request`` is set. The accept of iteration 3 is not registered.
-It feeds the result registers directly, which load in cycle 6 of every frame with zeros where nothing
-matched. A stage whose gate stayed closed holds results of an older frame, so the result is masked with
-``any_request``.
+stages, accept of iterations 1 and 2 and grant of iterations 2 and 3, are clocked only in their own cycle
+of a frame in which ``any_request`` is set. The matched flags are cleared in cycle 0. The pointers load
+in cycle 3 from the stored match of iteration 1, which keeps them off the accept path. Only matched links
+move, and those take no part in later iterations, so the later load changes no grant. The accept of
+iteration 3 is not registered. It feeds the result registers directly, which load in cycle 6 of every
+frame with zeros where nothing matched. A stage whose gate stayed closed holds results of an older frame,
+so the result is masked with ``any_request``.
 
 Each arbiter finds the first request at or after its pointer with two parallel prefix-OR trees, one
 over the requests at or after the pointer and one over all requests, and gives a one-hot result.
@@ -150,7 +158,8 @@ Broadcast
 7 and one at its south edge for tiles 0 to 3. Each set carries ``sel_valid``, ``sel_port`` and
 ``in_enable``, loaded at the end of cycle 10 of every frame and held for 8 cycles (at the tile pins in
 cycles 11 to 18), with zeros where nothing matched. It also carries ``drain_start``, ``clk_en`` and
-``rst``, loaded in every cycle. Every tile input from the band therefore comes straight from a register.
+``rst``, loaded in every cycle. Every tile input from the band therefore comes from a register through
+repeaters alone (see `Channels and die`_).
 
 Tile
 ----
@@ -224,12 +233,35 @@ Uncertainty is 33 ps for setup and 8 ps for hold in every mode, with derates of 
 cells and nets. The modes are ``func`` and ``shift``. Case analysis holds ``scan_en`` at 0 in ``func``
 and at 1 in ``shift``. There is no divided, generated or forwarded clock.
 
-The clock enters at the band's west edge at mid-height. A buffered trunk runs to the centre of the column
-and then north and south on M7 over the tiles, with a tap in each channel that feeds the clock pin of the
-tile whose south edge faces that channel. The band's own tree hangs from the same trunk. The tree is
-balanced to the registers, counting each tile's insertion delay from its timing view, because the port
-registers of all eight tiles and of the band must lie within 30 ps of the mean clock arrival at the port
-registers. ``apb_clk`` enters at the band's east edge and clocks only the APB block.
+The clock enters at the band's west edge at mid-height, where a root buffer drives the band's own tree
+and a centre buffer on the tiles' column line. From the centre the trunk runs north and south on M7 over
+the tiles. Each side is a balanced tree of two levels with its buffers in the channels. A repeater in the
+channel of the second tile out drives a branch buffer in that of the third, which feeds a near and a far
+buffer one tile to either side, and each of these feeds two taps. A tap stands in front of each tile's
+clock pin and drives only that pin, so that every tap sees the same load. The band's tree is built below
+its own buffer and balanced across its clock gates.
+
+The port registers of all eight tiles and of the band must lie within 30 ps of the mean clock arrival at
+the port registers. A tile's registers see the arrival at its clock pin plus the tile's insertion delay,
+which the top's clock tree stage takes from the tile's timing views as their largest value, 253.5 ps at
+SS and 147.3 ps at FF. Delay buffers between the root and the band's buffer, 12 of them in the final
+layout, balance the band against the tiles at both corners. The balance is set once the trees are built
+and again on the global routes. ``apb_clk`` enters at the band's east edge and clocks only the APB block.
+
+The sign-off of each level measures the trees on the final layout. The arrival is taken at every
+register of the level at SS, and the skew is the spread of those arrivals.
+
+=====  =============  ==============  ==========  ========
+Level  Clock          Arrival at SS   Mean        Skew
+=====  =============  ==============  ==========  ========
+tile   ``clk``        209 to 230 ps   219 ps      21 ps
+top    ``clk``        468 to 500 ps   477 ps      33 ps
+top    ``apb_clk``    92 to 96 ps     94 ps       4 ps
+=====  =============  ==============  ==========  ========
+
+The worst clock slew at TT is 38 ps in the tile and 30 ps at the top. The top's ``clk`` figures cover
+the band's 3,134 registers. The tiles' registers are timed through their timing views and are not among
+them.
 
 Resets
 ------
@@ -238,9 +270,13 @@ Resets
 synchronizer (``sync_2ff``) in its own domain and is then a synchronous active-high reset (``rst`` and
 the APB block's reset). Both the assertion and the release are synchronized, so every flip-flop is a
 plain D flip-flop and can become a scan flip-flop. The tiles take ``rst`` from the broadcast launch
-registers, one cycle later than the band. Every clock gate's enable includes its domain's reset, so the
-reset reaches every register behind a gate. The synchronizer flip-flops themselves have no reset and
-empty within two edges of their clock.
+registers, and each tile registers it once more on its free clock before it fans out, because it reaches
+every gate enable and control register of the tile and would otherwise need a budget far shorter than one
+cycle. A tile therefore enters and leaves reset two cycles after the band. The core side of both crossings
+also takes its reset from a register, loaded with ``rst`` or the APB reset synchronized to ``clk``, one
+cycle after ``rst``. Every clock gate's enable includes its domain's reset, so the reset reaches every
+register behind a gate. The synchronizer flip-flops themselves have no reset and empty within two edges
+of their clock.
 
 A core reset alone clears the matcher (pointers to 0), the scheduler (occupancy, pending cells, credits,
 overflow flags, cell count), the broadcast, the core side of both crossings with the core's copy of the
@@ -258,24 +294,40 @@ either side of a crossing leaves reset. A two-flop synchronizer passes a change 
 than the third rising edge of its clock after the change. With ``Tc`` = 1.111 ns and ``Ta`` = 10 ns,
 the longest chain of a core reset is:
 
-=========================================================================  ===============
-Step                                                                       Latest, from the
-                                                                           falling edge
-=========================================================================  ===============
-core reset out of its synchronizer, band registers cleared at the next      3 Tc
-edge, tiles one edge later through the broadcast
-APB side sees the core reset through its synchronizer                      3 Tc + 3 Ta
-APB side clears its configuration request toggle at the next edge          3 Tc + 4 Ta
-core side's synchronizer of that toggle shows the cleared value            6 Tc + 4 Ta
-=========================================================================  ===============
+=====================================================================  ===============
+Step                                                                   Latest, from the
+                                                                       falling edge
+=====================================================================  ===============
+core reset out of its synchronizer                                     3 Tc
+APB side sees the core reset through its synchronizer                  3 Tc + 3 Ta
+APB side clears its configuration request toggle at the next edge      3 Tc + 4 Ta
+core side's synchronizer of that toggle shows the cleared value        6 Tc + 4 Ta
+=====================================================================  ===============
 
-The core's reset must still hold then. It ends no earlier than one ``clk`` period after ``rst_n`` rises,
-so ``rst_n`` must stay low for at least 5 Tc + 4 Ta = 45.6 ns. The status crossing and the acknowledge
-toggles empty within the same bound. The APB reset has the mirror chain, with ``Ta`` and ``Tc``
-exchanged, and needs 5 Ta + 4 Tc = 54.4 ns. The pipelines, the broadcast and the clock gates are cleared
-within 5 Tc of either reset. The specified minimum of 60 ns (six ``apb_clk`` periods) for each reset
-covers both figures with both clocks running. A shorter pulse can leave a crossing holding a stale toggle,
-after which the core keeps an older configuration.
+The core side's reset must still hold then. It ends no earlier than two ``clk`` periods after ``rst_n``
+rises, one in the synchronizer and one in the core side's reset register, so ``rst_n`` must stay low for
+at least 4 Tc + 4 Ta = 44.4 ns. The status crossing and the acknowledge toggles empty within the same
+bound. The APB reset has the mirror chain, with one more ``clk`` edge for the core side's reset register:
+
+=====================================================================  ===============
+Step                                                                   Latest, from the
+                                                                       falling edge
+=====================================================================  ===============
+APB reset out of its synchronizer                                      3 Ta
+core side sees the APB reset through its synchronizer                  3 Ta + 3 Tc
+core side's reset register loads it                                    3 Ta + 4 Tc
+core side clears its acknowledge toggle at the next edge               3 Ta + 5 Tc
+APB side's synchronizer of that toggle shows the cleared value         6 Ta + 5 Tc
+=====================================================================  ===============
+
+The APB side's reset ends no earlier than one ``apb_clk`` period after ``apb_rst_n`` rises, so
+``apb_rst_n`` must stay low for at least 5 Ta + 5 Tc = 55.6 ns.
+
+The band's pipelines, the broadcast and the band's clock gates are cleared at the fourth ``clk`` edge
+after ``rst_n`` falls at the latest. The tiles follow two edges later, at the sixth, after the broadcast
+launch register and the tile's own reset register. The specified minimum of 60 ns (six ``apb_clk``
+periods) for each reset covers both chains with both clocks running. A shorter pulse can leave a crossing
+holding a stale toggle, after which the core keeps an older configuration.
 
 Clock gating
 ------------
@@ -296,8 +348,9 @@ tile buffer entry      24 times  crossbar valid and write pointer at the entry  
 matcher request        1         cycle 0                                               request, enable and eligibility
                                                                                        registers
 matcher grant          1         cycle 1, or cycles 3 and 5 with ``any_request``       grant registers
-matcher accept         1         cycles 2 and 4 with ``any_request``                   matched flags
-matcher pointers       1         cycle 2 with ``any_request``                          grant and accept pointers
+matcher match          1         cycle 0, or cycles 2 and 4 with ``any_request``       matched flags
+matcher accept         1         cycles 2 and 4 with ``any_request``                   partners of matched links
+matcher pointers       1         cycle 3 with ``any_request``                          grant and accept pointers
 matcher result, pulse  2         cycle 6, and cycles 6 and 7                           grant and match registers, grant
                                                                                        pulse
 broadcast selects      2         cycle 2, which is cycle 10 of the matched frame       select launch registers
@@ -307,88 +360,125 @@ APB block              4         a write, a configuration word or a snapshot to 
                                                                                        snapshot registers
 =====================  ========  ====================================================  ==================================
 
-A tile with 24 beats per output therefore has 625 gates. The root gate's enable reaches the tile pins in
+A tile with 28 beats per output therefore has 721 gates. The root gate's enable reaches the tile pins in
 cycle 9 of the matched frame. The first tile register that needs an edge for the cell is loaded at the end
 of cycle 11, so two cycles remain. At the tile pins the enable falls two cycles after the cycle in which the
-last nibble of the last cell is read. The root gate sits at the tile's clock root and sees the clock earlier than the registers, so
-the ``clk_en`` path is short of the other inputs by the tile's insertion delay below the root, and its
-slack is checked once the tile's tree is built.
+last nibble of the last cell is read. The root gate sits at the tile's clock root and sees the clock
+earlier than the registers, so the ``clk_en`` path is short of the other inputs by the tile's insertion
+delay below the root. With the tile's tree built, the path from the ``clk_en`` pin to the root gate has
+144 ps of slack at SS in the tile's sign-off.
 
 Scan
 ----
 
-Every flip-flop becomes a scan flip-flop (``SDFHx1``). The kit has no scan flip-flop with an asynchronous
-reset, which is why every reset is synchronous. Chains stay within one clock domain and are stitched by
-location after the first global placement. A chain never ends on the first stage of a synchronizer. Every
-gated clock runs in shift because the gates' test enable is ``scan_en``, and ``scan_en`` is distributed by
-a buffer tree of its own.
+Every flip-flop is swapped for the scan flip-flop of the same drive and flavour (``SDFHx1``) after the
+floorplan. The kit has no scan flip-flop with an asynchronous reset, which is why every reset is
+synchronous. Chains stay within one clock domain and are stitched by location after the first global
+placement. A synchronizer's first stage is stitched together with its second stage, so a chain never
+ends on a first stage. Every gated clock runs in shift because the gates' test enable is ``scan_en``.
+``scan_en`` is distributed by a buffer tree. In the tile the repair of slew and fanout builds it behind
+the port buffer. At the top its loads are split by location into groups of at most 20, each with a
+buffer at its centre, and the buffers are grouped by four up to the port buffer (340 buffers).
 
-============  ===========  ===========================  =========================  ======================
-Level         Domain       Chains                       Flip-flops per chain       Scan ports
-============  ===========  ===========================  =========================  ======================
-tile          ``clk``      4 per tile, 32 in all        about 1,404 at 24 beats    ``scan_in[4k+3:4k]``
-band          ``clk``      3                            about 1,040                ``scan_in[34:32]``
-band          ``apb_clk``  1                            about 250                  ``scan_in[35]``
-============  ===========  ===========================  =========================  ======================
+============  ===========  =====================  ======================================  ======================
+Level         Domain       Chains                 Registers per chain                     Scan ports
+============  ===========  =====================  ======================================  ======================
+tile          ``clk``      4 per tile, 32 in all  1,596, 1,596, 1,596 and 1,597 (6,385)   ``scan_in[4k+3:4k]``
+band          ``clk``      3                      1,045, 1,045 and 1,044                  ``scan_in[34:32]``
+band          ``apb_clk``  1                      239                                     ``scan_in[35]``
+============  ===========  =====================  ======================================  ======================
 
-A tile's flip-flops are divided into four chains of equal length by height, each over six output rows
-with the input and select registers beside them, and each chain runs a serpentine through its part and
-returns to its scan pins at the south edge. The band's ``clk`` flip-flops are divided into three chains by
-position from west to east. Scan ports stand on the band's east edge, and the tile chains are routed
-through the band to the tiles' south edges. With the longest chain at about 1,404 flip-flops, one load
-takes about 14 us at the 100 MHz shift clock.
+The counts are those of the scan stitching of each level. A tile's registers are divided by location
+into four vertical slices of equal count, chain 0 in the west. Each chain runs north through the west
+half of its slice and back south through the east half, row by row in alternate directions, so that it
+starts and ends near the scan pins at the south edge. The band's ``clk`` registers are divided into three
+horizontal slabs of equal count from south to north, and each chain runs through its slab in horizontal
+stripes of about 2 um, an even number of them, so that it starts and ends at the east end. The
+``apb_clk`` registers form one chain. Scan ports stand on the band's east edge, and the tile chains run
+through the band to the tiles' south edges.
+
+``SDFHx1`` has only an inverted output, and each register drives the next scan input from it. A bit
+therefore changes polarity at every register of a chain and at every inverter between two registers. The
+scan stitching reports the inversions of each chain, 1,596, 1,596, 1,610 and 1,597 along the tile
+chains and one per register along the band chains. The longest chain holds 1,597 registers, so one load
+takes about 16 us at the 100 MHz shift clock.
 
 Floorplan
 ---------
+
+The tile's die is 116.64 um wide and 58.32 um tall, and the top's die is 127.44 um wide and 590.76 um
+tall. `Tile outline`_, `Band height`_ and `Channels and die`_ derive them.
 
 The tile is twice as wide as it is tall, sized from its synthesized area at 50% starting utilization
 because its crossbar is bound by wires. Data flows from west to east. The ``in_data`` pins lie on M4
 along the west edge in link order, link 0 at the south end, with the input registers in a column behind
 them. The 192 input bits run north and south on vertical spines to 24 horizontal output rows, output 0 at
 the south, each holding its crossbar slice, crossbar register, buffer, read multiplexer and output
-register. The ``out_data`` pins lie on M4 along the east edge in output order. The select, drain, enable,
-clock, reset and scan pins lie on the south edge on M5, centred, with the select registers along that
-edge. The tile routes on M1 to M6.
+register. Placement regions keep the input registers in a column 2.27 um wide behind the west pins, the
+select registers in a strip of 3 rows along the south edge, and each output row in a band of 8 or 9 cell
+rows. The ``out_data`` pins lie on M4 along the east edge, each output's four beside its row. The select,
+drain, enable, clock, reset and scan pins lie on the south edge on M5, centred, input enables towards the
+west, drain starts towards the east and the selects between them. The tile routes on M1 to M6.
 
 The top places the eight tiles in one column with the band at mid-height. Tiles 0 to 3 lie below the band
 mirrored about the x axis (MX), so that their south edge faces the band, and tiles 4 to 7 lie above it
-unmirrored. Link 0 and output 0 of every tile are therefore nearest the band. Channels separate the tiles
-from each other and from the band, and hold the broadcast repeaters and the clock trunk taps. The
-broadcast and the clock trunk run north and south over the tiles on M7, above the centred span of the
-tiles' south pins, and drop to the pins in the channel that each tile's south edge faces. Narrow port
-strips along the west and east die edges hold the port buffers of ``ig_data`` and ``eg_data`` beside
-their tiles.
+unmirrored. Link 0 and output 0 of every tile are therefore nearest the band. Tiles 3 and 4 abut the
+band, and channels separate the other tiles from each other. The band's edge rows and the channels hold
+the broadcast repeaters and the clock taps. The broadcast and the clock trunk run north and south over
+the tiles on M7, above the centred span of the tiles' south pins, and drop to the pins in front of each
+tile's south edge. Port strips of 5.4 um along the west and east die edges hold the port buffers of
+``ig_data`` and ``eg_data`` beside their tiles.
 
 The band holds the request registers and the grant outputs along its west edge, the matcher east of them,
 the scheduler and the egress control along its east edge, the APB block at its east end and the two
-broadcast launch register sets along its north and south edges.
+broadcast launch register sets along its north and south edges. Placement regions keep the request, grant
+and frame registers with their port buffers within 15 um of the west pins, and each launch set within 12
+rows of the tiles that it feeds.
 
-========================================  =======================  =========  ========  ==============
-Pins                                      Edge                     Layer      Count     Pitch
-========================================  =======================  =========  ========  ==============
-tile ``in_data``                          tile west                M4         192       6 tracks
-tile ``out_data``                         tile east                M4         96        12 tracks
-tile selects, drains, enables, clock,     tile south, centred      M5         204       4 tracks
-reset, scan
-``ig_data`` slice ``k``                   die west, beside tile k  M4         192 each  6 tracks
-``eg_data`` slice ``k``                   die east, beside tile k  M4         96 each   12 tracks
-``ig_req``, ``ig_grant_valid``,           band west                M4         722       3 tracks
+The pins stand at these places in the floorplans of both levels:
+
+============================================  =========================  =====  ========  ========
+Pins                                          Edge                       Layer  Count     Pitch
+============================================  =========================  =====  ========  ========
+tile ``in_data``                              tile west, 8 per link in   M4     192       0.192 um
+                                              each 2.34 um of height
+tile ``out_data``                             tile east, 4 beside each   M4     96        0.192 um
+                                              output row
+tile selects, drains, enables, clock, reset,  tile south, centred over   M5     204       0.192 um
+scan                                          39.0 um
+``ig_data`` slice ``k``                       die west, level with tile  M4     192 each  as tile
+                                              ``k``'s ``in_data``
+``eg_data`` slice ``k``                       die east, level with tile  M4     96 each   as tile
+                                              ``k``'s ``out_data``
+``ig_req``, ``ig_grant_valid``,               band west, centred         M4     722       0.096 um
 ``ig_grant_port``, ``ig_frame``, ``clk``
-``eg_valid``, ``eg_first``,               band east                M4         237       3 tracks
-``eg_credit``, ``core_ready``,
-``rst_n``, APB, ``apb_clk``,
+``eg_valid``, ``eg_first``, ``eg_credit``,    band east, centred         M4     237       0.288 um
+``core_ready``, ``rst_n``, APB, ``apb_clk``,
 ``apb_rst_n``, scan
-========================================  =======================  =========  ========  ==============
+============================================  =========================  =====  ========  ========
+
+On the band's west edge each link's request bitmap stands with its grant, from link 0 at the south, with
+``ig_frame`` and ``clk`` in the middle. On its east edge the scan ports come first from the south, then
+each output link's valid, first and credit with ``core_ready`` and ``rst_n`` in the middle, and the APB
+port at the north end beside the register block. The supply pins are on M6 in the tile and on M9 at the
+top (see `Power grid and static drop`_).
 
 Power grid and static drop
 --------------------------
 
-Bumps sit on a 50 um pitch over the whole block, VDD and VSS alternating in both directions, and land on
-M9 straps. M9 (vertical) and M8 (horizontal) straps run in VDD and VSS pairs under each bump column and
-row, 1.6 um wide. M7 straps run north and south in pairs, 0.544 um wide, and connect to the tiles' M6
-supply pins and to the band's and the channels' M6 straps. The tile and the band have the same lower
-grid, M1 and M2 rails under the cell rows and M5 (vertical) and M6 (horizontal) straps. The tile's M6
-straps are its supply pins. The widths are starting values, and the static drop decides the pitches.
+Bumps sit on a 50 um pitch, centred on the die, as many as fit whole pads of 16 um: 3 columns and 12
+rows, 36 bumps, VDD and VSS alternating in both directions. Each bump is a pin of its net on the M9
+straps under its pad, and the grid has no pins at the die edge. M8 (horizontal) and M9 (vertical) carry
+no signals and form a mesh of 1.6 um straps, one VDD and VSS pair every 5.4 um, which spreads each
+bump's current before it descends. M7 straps of 0.544 um, the widest that the kit allows, run north and
+south over the whole die in one pair every 5.4 um. They connect to the tiles' M6 supply pins and to the
+band's, the channels' and the strips' M6 straps, and leave about three quarters of the M7 tracks for the
+broadcast and the clock trunk over the tiles.
+
+The tile and the band have the same lower grid: M1 and M2 rails of 0.018 um under the cell rows, M5
+(vertical) straps of 0.12 um and M6 (horizontal) straps of 0.288 um, each a VDD and VSS pair every
+5.4 um. The tile's M6 straps are its supply pins. At the top the first M5 pair is placed so that each
+port strip holds a whole pair, and the M6 pitch puts both nets in every channel.
 
 The Pakokku-XBAR requirements allow 3% of the supply per rail at 1.25 times full-load power. Static drop scales with
 current, so the limit is 2.4% at full-load power, the power at which the drop is measured. Drops of the
@@ -436,6 +526,8 @@ Depth      Missed frames tolerated
 28         3
 =========  ========================
 
+The built depth of 28 beats tolerates three.
+
 The buffer is not part of the credit loop. A cell waits for credit in the buffer, the output then stops
 being eligible, and requests back up into the ingress queues, so nothing is lost. The credit loop is
 closed by the egress's own slots, whose number the integration notes derive. Eligibility is sampled in
@@ -455,46 +547,53 @@ cut-through             4       6       2
 Tile outline
 ~~~~~~~~~~~~
 
-The tile's core area is its cell area over 0.5, its height is the square root of half that, rounded up
-to whole rows of 0.27 um, and its width is twice the height, rounded to whole sites of 0.054 um. The
-outline below rests on an area mapping of the RTL without timing, with the scan flip-flops and the port
-buffers added, and is an estimate until the first synthesis replaces it:
+The tile's core area is its synthesized cell area over 0.5. Its height is the square root of half that,
+rounded up to an even number of rows of 0.27 um, and its width is twice the height. Margins of four rows
+above and below and of twice that height at each side keep the die at 2:1 as well. The floorplan of the
+tile takes the cell area from the synthesized netlist, before the scan flip-flops are swapped in:
 
 ======================================  ===============================================
-Quantity                                Estimate
+Quantity                                Value
 ======================================  ===============================================
-cell area, area mapping at 24 beats     2,661 um2 (16,954 cells, 5,616 flip-flops)
-scan flip-flops in place of plain ones  +409 um2 (5,616 times 0.073 um2)
-port buffers                            +36 um2 (491 times 0.073 um2)
-cell area                               3,106 um2
-core area at 50%                        6,212 um2
-outline                                 111.78 um by 55.89 um (2,070 sites, 207 rows)
-``in_data`` pitch                       0.288 um (6 M4 tracks), 55.3 um for 192 pins
-south pin span                          39.2 um for 204 pins at 0.192 um
+cell area at synthesis                  3,126 um2 (16,636 cells, 6,385 flip-flops)
+core area at 50%                        6,252 um2, 55.91 um tall
+core                                    112.32 um by 56.16 um (2,080 sites, 208 rows)
+die                                     116.64 um by 58.32 um
+starting utilization                    49.8% with the well taps, by the floorplan check
+``in_data`` pins                        0.192 um apart, 8 per link in 2.34 um
+south pin span                          39.0 um for 204 pins at 0.192 um
 ======================================  ===============================================
+
+The scan flip-flops, the port buffers, the clock tree and the hold and repair buffers raise the
+utilization to 62.1% in the final layout (the tile's sign-off).
 
 Band height
 ~~~~~~~~~~~
 
 The band's west edge carries 576 ``ig_req`` pins, 24 ``ig_grant_valid``, 120 ``ig_grant_port``,
-``ig_frame`` and ``clk``, 722 pins in all. On M4 at a pitch of 3 tracks (0.144 um), which leaves two free
-tracks between pins for the nets that turn along the edge, they need 104 um. With 2 um at each end the
-band is 108 um tall (400 rows). The band's logic needs far less, so the height is set by the pins and the
-matcher gets room for its wiring.
+``ig_frame`` and ``clk``, 722 pins in all. On every second M4 track (0.096 um), which leaves one free
+track between pins, they need 69.3 um. With 2.7 um at each end and rounded up to whole rows the band is
+74.79 um tall (277 rows). The east edge carries 237 pins, and at 0.288 um (every sixth M4 track) they
+fit the same height. The band's logic needs far less, so the height is set by the pins and the matcher
+gets room for its wiring. After detailed placement the band holds 22,350 cells in 30.4% of its area
+(the top's placement log).
 
 Channels and die
 ~~~~~~~~~~~~~~~~
 
-Each channel is 9.99 um tall (37 rows), within the 10 um limit. A channel beyond the first on each side
-holds one repeater for each of the 194 broadcast nets, the repeaters of the scan nets and the clock tap,
-about 230 cells, which take about 3% of its area. The remaining room serves the drops to the tile's
-south pins and the hold buffers of the shift mode. Over a tile, M7 carries at most the 194
-nets of one broadcast set, 9 scan nets for each tile beyond and the clock trunk, about 222 signals,
-against about 1,700 M7 tracks over a 111.78 um tile, less those of the supply straps.
+Each channel between two tiles is 8.1 um tall (30 rows), within the 10 um limit. Tiles 3 and 4 abut the
+band, whose edge rows serve them as a channel would, so the column has six channels. Each launch register
+of the broadcast drives a chain of repeaters, one in front of each of its four tiles, the first in the
+band's edge rows and the others in the channels. Each repeater drives its tile's pin and the next
+repeater, one tile further on M7. Each launch set has 194 registers, so the two sets drive 1,552
+repeaters. The clock tap of a tile stands beside them, and the remaining rows serve the drops to the
+tile's south pins and the hold and repair buffers. After detailed placement the channels and port strips
+hold 3,706 cells (the top's placement log). Over a tile, M7 carries at most the 194 nets of one broadcast
+set, the scan nets of the tiles beyond and the clock trunk.
 
-With the tile estimate above and port strips of 5.4 um on each side, the die is about 122.6 um wide and
-635.0 um tall (8 tiles of 55.89 um, the band of 108 um and 8 channels of 9.99 um). The bump array then
-has 3 columns and 13 rows.
+The die is 127.44 um wide, the tile and a port strip of 5.4 um (100 sites) on each side. It is
+590.76 um tall: 8 tiles of 58.32 um, 6 channels of 8.1 um, the band of 74.79 um, one row below the
+column and two above it. The bump array then has 3 columns and 12 rows.
 
 Boundary budgets
 ~~~~~~~~~~~~~~~~
@@ -502,58 +601,89 @@ Boundary budgets
 Budgets are given outside the block or the tile, from the mean clock arrival at the port registers. The
 time inside is the period less the outside budget and the setup uncertainty.
 
-====================================================  ======  ==============  ==========================
-Path                                                  Kind    Outside         Inside
-====================================================  ======  ==============  ==========================
-``ig_req``, ``ig_data`` at the top                    input   450 ps          628 ps
-``eg_credit`` at the top                              input   550 ps          528 ps
-``ig_grant_valid``, ``ig_grant_port``, ``ig_frame``   output  500 ps          578 ps
-``eg_data``, ``eg_valid``, ``eg_first``,              output  450 ps          628 ps
+===================================================  ======  ==========  =======================
+Path                                                 Kind    Outside     Inside
+===================================================  ======  ==========  =======================
+``ig_req``, ``ig_data`` at the top                   input   450 ps      628 ps
+``eg_credit`` at the top                             input   550 ps      528 ps
+``ig_grant_valid``, ``ig_grant_port``, ``ig_frame``  output  500 ps      578 ps
+``eg_data``, ``eg_valid``, ``eg_first``,             output  450 ps      628 ps
 ``core_ready``
-``apb_*`` against ``apb_clk``                         both    5 ns            4,967 ps
-``scan_in``, ``scan_out`` in shift                    both    5 ns            4,967 ps
-``rst_n``, ``apb_rst_n``                              async   1,111 ps bound  into their synchronizers
-tile ``in_data``                                      input   600 ps          478 ps
-tile ``out_data``                                     output  600 ps          478 ps
-tile ``sel_valid``, ``sel_port``, ``in_enable``,      input   700 ps          378 ps
-``drain_start``
-tile ``clk_en``                                       input   600 ps          478 ps, less the root's
-                                                                              early clock
-====================================================  ======  ==============  ==========================
+``apb_*`` against ``apb_clk``                        both    5 ns        4,967 ps
+``scan_in``, ``scan_out`` at the top, in shift       both    2 ns        7,967 ps
+``scan_in``, ``scan_out`` at the top, in function    both    100 ps      978 ps, 9,867 ps for
+                                                                         chain 35
+``rst_n``                                            async   0           one period into its
+                                                                         synchronizer
+``apb_rst_n`` against ``apb_clk``                    async   5 ns        one period into its
+                                                                         synchronizer
+tile ``in_data``                                     input   600 ps      478 ps
+tile ``out_data``                                    output  600 ps      478 ps
+tile ``sel_valid``, ``sel_port``, ``in_enable``,     input   700 ps      378 ps
+``drain_start``, ``rst``
+tile ``clk_en``                                      input   600 ps      478 ps, less the root's
+                                                                         early clock
+tile ``scan_en``, ``scan_in``, ``scan_out``,         both    3 ns        6,967 ps
+in shift
+tile ``scan_en``, ``scan_in``, ``scan_out``,         both    600 ps      478 ps
+in function
+===================================================  ======  ==========  =======================
+
+Scan chain 35 shifts on ``apb_clk`` and takes its budgets against that clock. The path from ``rst_n``
+or ``apb_rst_n`` to the first stage of its synchronizer is bounded by one period of its own clock in the
+mode, 1,111 ps or 10 ns for ``rst_n`` and 10 ns for ``apb_rst_n``.
 
 The top's share of an ``ig_data`` or ``eg_data`` path, from its pin to the tile pin, is the difference of
 the two budgets, 150 ps, for one port buffer and the wire from the strip. ``core_ready`` goes to the
-egress and takes the egress budget. The broadcast from a launch register to the farthest tile takes
-about 300 ps of its 700 ps. Placed slack at SS is held within 5% of the period (56 ps) before routing,
-with scan flip-flops and clock gates in place. SLVT cells are at most 25% of the instances. LVT is the
-main flavour, and RVT recovers leakage on paths with slack.
+egress and takes the egress budget. The scan ports run straight to the tiles' chains. In shift the top's
+2 ns leaves 1 ns of the tile's own 3 ns for the wires across the band, and in function the top's nominal
+100 ps leaves most of the tile's 600 ps for the wire to the farthest tile. At the top's sign-off the worst
+broadcast path, from a launch register through its repeaters into a tile's timing view, has 230 ps of
+slack at SS. Placed slack at SS is held within 5% of the period (56 ps) before routing, with scan
+flip-flops and clock gates in place. SLVT cells are at most 25% of the instances. LVT is the main
+flavour, and RVT recovers leakage on paths with slack.
 
 Size by unit
 ~~~~~~~~~~~~
 
-The flip-flop and gate counts follow from the RTL. The cell counts are from an area mapping without
-timing, kept registers, port buffers or repeaters. The first synthesis gives the figures that set
-``BUFFER_BEATS`` nearest the planned tile and corrects the planned sizes.
+A count of flip-flops, clock gates and multiplexers put a tile at 17,000 to 20,000 instances, against an
+estimate of 28,000. ``BUFFER_BEATS`` was therefore set to 28 after the first synthesis, the value of its
+range nearest that estimate, and the planned sizes were corrected to the counts below. No logic was added
+to reach a size and no function was cut. The synthesis column is the synthesis report by unit of each
+level, the top's without its eight tile instances. The placed column counts the standard cells of the final layout that sign-off checked, without
+fill and taps, by instance name. Its totals are the sign-off figure ``placed_cells``.
 
-====================================  ==========  ========  ================  =======================
-Unit                                  Flip-flops  Gates     Cells, area map   First synthesis
-====================================  ==========  ========  ================  =======================
-tile root gate                                    1
-tile input registers                  192         24
-tile select registers                 144
-tile rows, 24 of 220 flip-flops       5,280       600
-tile at 20 beats                      4,848       529       15,280            from the first synthesis
-tile at 24 beats                      5,616       625       16,954            from the first synthesis
-tile at 28 beats                      6,384       721       18,824            from the first synthesis
-matcher                               2,045       6         13,092            from the first synthesis
-scheduler                             584         3         2,562             from the first synthesis
-broadcast                             388         2         803               from the first synthesis
-APB block and crossings               362         4         911               from the first synthesis
-top port buffers                                            about 3,260       from the first synthesis
-channel repeaters                                           about 1,200       from the first placement
-====================================  ==========  ========  ================  =======================
+===========================================  ==========  =====  =========  ======
+Tile unit                                    Flip-flops  Gates  Synthesis  Placed
+===========================================  ==========  =====  =========  ======
+output rows, 24 of 252 flip-flops            6,048       696    15,760     15,750
+input links                                  192         24     216        216
+select registers                             144                144        144
+reset register, root gate, tile-level logic  1           1      516        476
+port buffers                                                               491
+clock tree                                                                 470
+hold buffers                                                               927
+repair buffers (timing, slew)                                              833
+tile                                         6,385       721    16,636     19,307
+===========================================  ==========  =====  =========  ======
 
-One beat of depth adds 192 flip-flops, 24 gates and about 443 cells to a tile. The broadcast's two sets
-are equal, and the area mapping counted them once where they match. At these counts the block is near 8
-times 17,500 plus 22,000, about 160,000 instances, against about 241,000 in the Pakokku-XBAR
-requirements.
+===================================  ==========  =====  =========  ======
+Top unit                             Flip-flops  Gates  Synthesis  Placed
+===================================  ==========  =====  =========  ======
+matcher                              2,045       7      13,194     13,194
+scheduler                            584         3      2,370      2,370
+APB block and crossings              354         4      966        966
+broadcast                            388         2      830        830
+reset synchronizer, top-level logic  2                  8          7
+port buffers                                                       3,225
+broadcast repeaters                                                1,552
+clock trunk and trees                                              174
+scan enable tree                                                   340
+hold buffers                                                       2,715
+repair buffers (timing, slew)                                      5,819
+top                                  3,373       16     17,368     31,192
+===================================  ==========  =====  =========  ======
+
+The gates are clock gates. One beat of depth adds 192 flip-flops and 24 gates to a tile. The broadcast's
+two launch sets are equal and both are counted. The block holds 8 times 19,307 plus 31,192, that is
+185,648 placed instances, against about 241,000 in the Pakokku-XBAR requirements.
