@@ -60,7 +60,7 @@
       "+test=reset_drain",
       "+test=reset_crossing",
       "+test=credits",
-      "+test=credit_at_drain",
+      "+test=arbiters",
       "+test=apb",
       "+test=random"
     ],

@@ -2,8 +2,11 @@ package xbar_model_pkg;
 
   import xbar_pkg::*;
 
+  // rising clk edges after rst_n falls from which the outputs show their reset values
+  localparam int RESET_EDGE = 3;
+  localparam int DATA_RESET_EDGE = 4;
+
   // windows that the specification leaves open, bounded here
-  localparam int ENTRY_CYCLES = 5;
   localparam int POWER_UP_CYCLES = 8;
   localparam int OCCUPANCY_LAG = 4;
   localparam real READY_WINDOW_NS = 150.0;
@@ -104,6 +107,8 @@ package xbar_model_pkg;
     int next_accept_pointer[LINKS];
     int first_iteration_accepts;
     int third_iteration_matches;
+    bit grant_wrap_now[LINKS][LINKS];
+    bit accept_wrap_now[LINKS][LINKS];
 
     // scheduler and output stage
     int occupancy_min[LINKS];
@@ -133,6 +138,8 @@ package xbar_model_pkg;
     int third_iteration_frames;
     int overflow_events;
     int word_switches;
+    bit grant_wrap_seen[LINKS][LINKS];
+    bit accept_wrap_seen[LINKS][LINKS];
 
     function new();
       cycle = 0;
@@ -276,31 +283,48 @@ package xbar_model_pkg;
       end
       first_iteration_accepts = 0;
       third_iteration_matches = 0;
+      foreach (grant_wrap_now[j, p]) begin
+        grant_wrap_now[j][p] = 0;
+        accept_wrap_now[j][p] = 0;
+      end
 
       for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
         // grant
         for (int j = 0; j < LINKS; j++) begin
+          int below;
           granted[j] = -1;
           if (!eligible[j] || output_matched[j])
             continue;
+          below = 0;
           for (int step = 0; step < LINKS; step++) begin
             int i;
             i = (grant_pointer[j] + step) % LINKS;
             if (!input_matched[i] && request[i][j]) begin
-              granted[j] = i;
-              break;
+              if (granted[j] < 0)
+                granted[j] = i;
+              if (i < grant_pointer[j])
+                below++;
             end
           end
+          if (granted[j] >= 0 && granted[j] < grant_pointer[j] && below > 1)
+            grant_wrap_now[j][grant_pointer[j]] = 1;
         end
 
         // accept
         for (int i = 0; i < LINKS; i++) begin
+          int below;
           if (input_matched[i])
             continue;
+          below = 0;
+          for (int j = 0; j < LINKS; j++)
+            if (granted[j] == i && j < accept_pointer[i])
+              below++;
           for (int step = 0; step < LINKS; step++) begin
             int j;
             j = (accept_pointer[i] + step) % LINKS;
             if (granted[j] == i) begin
+              if (j < accept_pointer[i] && below > 1)
+                accept_wrap_now[i][accept_pointer[i]] = 1;
               input_matched[i] = 1;
               output_matched[j] = 1;
               match_source[j] = i;
@@ -350,7 +374,7 @@ package xbar_model_pkg;
 
     // cycle 7: the match that the observed grants allow, or an error
 
-    function void resolve_frame(core_outputs_t seen, bit lenient);
+    function void resolve_frame(core_outputs_t seen, bit in_reset);
       bit seen_output[LINKS];
       bit seen_valid[LINKS];
       int seen_port[LINKS];
@@ -394,7 +418,7 @@ package xbar_model_pkg;
           chosen = w;
       end
 
-      if (chosen < 0 && lenient && seen.ig_grant_valid === '0)
+      if (chosen < 0 && in_reset && seen.ig_grant_valid === '0)
         chosen = 0;
       if (chosen < 0) begin
         // report against the newest admissible word and go on with its result
@@ -433,6 +457,10 @@ package xbar_model_pkg;
       previous_frame_idle = !any_request;
 
       // commit
+      foreach (grant_wrap_now[j, p]) begin
+        grant_wrap_seen[j][p] |= grant_wrap_now[j][p];
+        accept_wrap_seen[j][p] |= accept_wrap_now[j][p];
+      end
       matched_now = 0;
       for (int k = 0; k < LINKS; k++) begin
         grant_pointer[k] = next_grant_pointer[k];
@@ -444,6 +472,15 @@ package xbar_model_pkg;
           matched_now = 1;
       end
       frames++;
+    endfunction
+
+    // pointer positions at which a wrap in circular order has been seen
+    function int wrap_positions(bit accept_side);
+      int count;
+      count = 0;
+      foreach (grant_wrap_seen[k, p])
+        count += accept_side ? accept_wrap_seen[k][p] : grant_wrap_seen[k][p];
+      return count;
     endfunction
 
     // questions the bench asks about the frame sampled last
@@ -498,28 +535,19 @@ package xbar_model_pkg;
       end
     endfunction
 
-    function void compare(core_outputs_t seen, core_outputs_t expect_out, bit lenient);
-      core_outputs_t zero;
-      zero.ig_frame = 0;
-      zero.core_ready = 0;
-      zero.ig_grant_valid = '0;
-      zero.ig_grant_port = '0;
-      zero.eg_valid = '0;
-      zero.eg_first = '0;
-      zero.eg_data = '0;
-
-      if (seen.core_ready !== expect_out.core_ready && !(lenient && seen.core_ready === 1'b0))
+    function void compare(core_outputs_t seen, core_outputs_t expect_out, bit data_zero_allowed);
+      if (seen.core_ready !== expect_out.core_ready)
         report($sformatf("core_ready %b, expected %b", seen.core_ready, expect_out.core_ready));
-      if (seen.ig_frame !== expect_out.ig_frame && !(lenient && seen.ig_frame === 1'b0))
+      if (seen.ig_frame !== expect_out.ig_frame)
         report($sformatf("ig_frame %b, expected %b", seen.ig_frame, expect_out.ig_frame));
-      if (seen.ig_grant_valid !== expect_out.ig_grant_valid && !(lenient && seen.ig_grant_valid === zero.ig_grant_valid))
+      if (seen.ig_grant_valid !== expect_out.ig_grant_valid)
         report($sformatf("ig_grant_valid %h, expected %h", seen.ig_grant_valid, expect_out.ig_grant_valid));
       for (int i = 0; i < LINKS; i++) begin
         logic [PORT_BITS-1:0] port_seen;
         logic [PORT_BITS-1:0] port_expected;
         port_seen = seen.ig_grant_port[i * PORT_BITS +: PORT_BITS];
         port_expected = expect_out.ig_grant_port[i * PORT_BITS +: PORT_BITS];
-        if (port_seen !== port_expected && !(lenient && port_seen === '0))
+        if (port_seen !== port_expected)
           report($sformatf("ig_grant_port of input %0d is %0d, expected %0d", i, port_seen, port_expected));
       end
       for (int j = 0; j < LINKS; j++) begin
@@ -527,11 +555,11 @@ package xbar_model_pkg;
         logic [31:0] data_expected;
         data_seen = seen.eg_data[32 * j +: 32];
         data_expected = expect_out.eg_data[32 * j +: 32];
-        if (seen.eg_valid[j] !== expect_out.eg_valid[j] && !(lenient && seen.eg_valid[j] === 1'b0))
+        if (seen.eg_valid[j] !== expect_out.eg_valid[j])
           report($sformatf("eg_valid of output %0d is %b, expected %b", j, seen.eg_valid[j], expect_out.eg_valid[j]));
-        if (seen.eg_first[j] !== expect_out.eg_first[j] && !(lenient && seen.eg_first[j] === 1'b0))
+        if (seen.eg_first[j] !== expect_out.eg_first[j])
           report($sformatf("eg_first of output %0d is %b, expected %b", j, seen.eg_first[j], expect_out.eg_first[j]));
-        if (data_seen !== data_expected && !(lenient && data_seen === '0))
+        if (data_seen !== data_expected && !(data_zero_allowed && data_seen === '0))
           for (int k = 0; k < SLICES; k++)
             if (data_seen[4 * k +: 4] !== data_expected[4 * k +: 4])
               report($sformatf("eg_data of output %0d slice %0d is %h, expected %h", j, k, data_seen[4 * k +: 4],
@@ -543,7 +571,8 @@ package xbar_model_pkg;
 
     function void step(core_inputs_t in, core_outputs_t seen, real now_ns);
       core_outputs_t expect_out;
-      bit lenient;
+      bit held_low;
+      bit data_either;
       bit skip;
 
       // reset edges, as driven for this cycle
@@ -561,13 +590,17 @@ package xbar_model_pkg;
         extend_deadlines(now_ns);
       end
       // after a core reset only the newest word can arrive first
-      if (cycle == fall_cycle + ENTRY_CYCLES) begin
+      if (cycle == fall_cycle + DATA_RESET_EDGE + 1) begin
         reset_state(now_ns);
         while (words.size() > 1)
           void'(words.pop_front());
       end
 
-      lenient = rst_low && cycle < fall_cycle + ENTRY_CYCLES;
+      // A cell in progress goes on in the tiles until the reset reaches them, so eg_data follows it
+      // after eg_valid has fallen. The interface gives 0 from the fourth edge, where the running
+      // nibble is accepted as well.
+      held_low = rst_low && cycle >= fall_cycle + RESET_EDGE;
+      data_either = rst_low && cycle == fall_cycle + DATA_RESET_EDGE;
       skip = cycle < POWER_UP_CYCLES;
 
       // core_ready rises inside a window after both resets end
@@ -587,15 +620,21 @@ package xbar_model_pkg;
 
       // grants of the frame sampled in cycle 0
       if (ready && phase == 7 && sample_valid) begin
-        resolve_frame(seen, lenient);
+        resolve_frame(seen, held_low);
         sample_valid = 0;
       end
 
       expected(expect_out);
-      if (rst_low && cycle >= fall_cycle + 3)
+      if (held_low) begin
         expect_out.core_ready = 0;
+        expect_out.ig_frame = 0;
+        expect_out.ig_grant_valid = '0;
+        expect_out.ig_grant_port = '0;
+        expect_out.eg_valid = '0;
+        expect_out.eg_first = '0;
+      end
       if (!skip)
-        compare(seen, expect_out, lenient);
+        compare(seen, expect_out, data_either);
       for (int j = 0; j < LINKS; j++)
         last_nibbles[j] = expect_out.eg_data[32 * j +: 32];
 

@@ -101,6 +101,9 @@ package xbar_bench_pkg;
     bit backlog[LINKS][LINKS];
     bit noise = 1'b0;
     bit alternate_frames = 1'b0;
+    bit plan_frames = 1'b0;
+    bit plan_ready = 1'b0;
+    logic [LINKS-1:0] plan[LINKS];
     int slots[LINKS];
     int latency_min = 2;
     int latency_max = 2;
@@ -506,7 +509,17 @@ package xbar_bench_pkg;
 
     function void drive_requests(core_outputs_t seen, ref core_inputs_t drive);
       drive.ig_req = last_drive.ig_req;
-      if (seen.ig_frame === 1'b1) begin
+      if (seen.ig_frame === 1'b1 && plan_frames) begin
+        // a planned frame requests exactly the planned pairs, each for a cell of its own
+        for (int i = 0; i < LINKS; i++) begin
+          frame_request[i] = plan_ready ? plan[i] : '0;
+          for (int j = 0; j < LINKS; j++)
+            if (frame_request[i][j] && uncovered[i][j] == 0)
+              uncovered[i][j] = 1;
+          drive.ig_req[i * LINKS +: LINKS] = frame_request[i];
+        end
+        plan_ready = 0;
+      end else if (seen.ig_frame === 1'b1) begin
         bit quiet;
         quiet = alternate_frames && (frame_index % 2 == 0);
         for (int i = 0; i < LINKS; i++) begin
@@ -739,6 +752,7 @@ package xbar_bench_pkg;
       foreach (withhold[j])
         withhold[j] = 0;
       alternate_frames = 0;
+      plan_frames = 0;
     endfunction
 
     function void set_latency(int low, int high);

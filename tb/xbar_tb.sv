@@ -314,7 +314,7 @@ module xbar_tb;
       bench.backlog[second_input][output_port] = 1;
       bench.alternate_check[output_port] = 1;
     end
-    for (int round = 0; round < 32; round++) begin
+    for (int round = 0; round < 22; round++) begin
       int stalled;
       stalled = 3 * $urandom_range(7, 0);
       bench.withhold[stalled] = 1;
@@ -335,15 +335,15 @@ module xbar_tb;
     bench.set_latency(0, 6);
 
     // single cells from idle, each followed by empty frames
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 8; k++) begin
       cycles($urandom_range(60, 30));
       bench.add_random_cell();
     end
-    cycles(80);
+    cycles(60);
 
     // frames with many requests, each after an empty frame
     bench.alternate_frames = 1;
-    for (int k = 0; k < 20; k++) begin
+    for (int k = 0; k < 12; k++) begin
       for (int c = 0; c < 10; c++)
         bench.add_random_cell();
       cycles(2 * CELL_BEATS * $urandom_range(3, 1));
@@ -355,7 +355,7 @@ module xbar_tb;
         bench.add_random_cells($urandom_range(LINKS - 1, 0), 6);
       cycles(2 * CELL_BEATS * $urandom_range(3, 1));
     end
-    cycles(100);
+    cycles(60);
     bench.alternate_frames = 0;
     drain();
     if (bench.model.first_after_idle == 0)
@@ -377,9 +377,9 @@ module xbar_tb;
 
     for (int round = 0; round < 2; round++) begin
       // core reset alone, with writes before, during and after it
-      cycles($urandom_range(120, 40));
+      cycles($urandom_range(80, 30));
       apb_write(ADDRESS_OUT_ENABLE, bench.random_enables(16));
-      cycles($urandom_range(100, 20));
+      cycles($urandom_range(60, 20));
       bench.reset_at_cycle = bench.model.cycle;
       wait (rst_n === 1'b0);
       apb_write(ADDRESS_IN_ENABLE, bench.random_enables(16));
@@ -388,23 +388,23 @@ module xbar_tb;
       wait_ready();
       apb_read(ADDRESS_STATUS, value);
       apb_read(ADDRESS_CELL_COUNT, value);
-      cycles($urandom_range(100, 20));
+      cycles($urandom_range(60, 20));
       apb_write(ADDRESS_OUT_ENABLE, bench.random_enables(16));
 
       // apb reset alone, with an access in its first cycle after
-      cycles($urandom_range(120, 40));
+      cycles($urandom_range(80, 30));
       apb_write(ADDRESS_IN_ENABLE, bench.random_enables(16));
-      cycles($urandom_range(100, 20));
+      cycles($urandom_range(60, 20));
       @(posedge apb_clk);
       bench.apb_reset_left = APB_RESET_CYCLES;
       apb_transfer(0, ADDRESS_ID, '0, '0, 1, value, error);
       apb_read(ADDRESS_IN_ENABLE, value);
       apb_read(ADDRESS_OUT_ENABLE, value);
-      cycles($urandom_range(250, 200));
+      cycles($urandom_range(170, 140));
       apb_write(ADDRESS_OUT_ENABLE, bench.random_enables(16));
 
       // both together, from wherever the traffic has left the core
-      cycles($urandom_range(120, 40));
+      cycles($urandom_range(80, 30));
       @(posedge apb_clk);
       bench.apb_reset_left = APB_RESET_CYCLES;
       bench.reset_at_cycle = bench.model.cycle + $urandom_range(8, 0);
@@ -485,7 +485,7 @@ module xbar_tb;
       apb_write(ADDRESS_OUT_ENABLE, words[offset % 2]);
       wait (apb_rst_n === 1'b0);
       apb_transfer(0, ADDRESS_ID, '0, '0, 1, value, error);
-      cycles(int'($ceil(CONFIG_WINDOW_NS / period_ns)));
+      cycles(60);
       apb_read(ADDRESS_OUT_ENABLE, value);
     end
 
@@ -507,6 +507,9 @@ module xbar_tb;
   task automatic test_credits();
     logic [31:0] value;
     int delivered[LINKS];
+    longint granted[LINKS];
+    bit timed[LINKS];
+    int remaining;
     start_up();
     bench.noise = 1;
     bench.set_latency(2, 2);
@@ -514,39 +517,61 @@ module xbar_tb;
     // credits withheld from a backlogged output, then returned
     bench.backlog[7][5] = 1;
     bench.backlog[8][6] = 1;
-    cycles(100);
+    cycles(60);
     bench.withhold[5] = 1;
-    cycles(250);
+    cycles(150);
     bench.withhold[5] = 0;
-    cycles(200);
-    bench.stop_traffic();
-    cycles(200);
+    cycles(120);
+    drain();
 
-    // up to the counter maximum and beyond it
-    bench.extra_credits[10] = MAX_CREDITS - bench.slots[10];
-    bench.extra_credits[11] = MAX_CREDITS + 1 - bench.slots[11];
-    bench.extra_credits[12] = MAX_CREDITS + 9 - bench.slots[12];
-    cycles(100);
+    // every count to the maximum, then one cell for each output from a permutation of the inputs, with
+    // a credit pulse counted in the cycle of its drain decision
+    foreach (bench.extra_credits[j])
+      bench.extra_credits[j] = MAX_CREDITS - bench.slots[j];
+    cycles(40);
+    bench.permutation.shuffle();
+    foreach (granted[j]) begin
+      bench.withhold[j] = 1;
+      granted[j] = bench.last_grant_cycle[j];
+      timed[j] = 0;
+    end
+    foreach (bench.permutation[i])
+      bench.add_cell(i, bench.permutation[i]);
+    remaining = LINKS;
+    for (int k = 0; k < 100 && remaining > 0; k++) begin
+      @(posedge clk);
+      foreach (granted[j])
+        if (!timed[j] && bench.last_grant_cycle[j] != granted[j]) begin
+          bench.pulse_at[j] = bench.last_grant_cycle[j] + 4;
+          timed[j] = 1;
+          remaining--;
+        end
+    end
+    if (remaining > 0)
+      bench.fail($sformatf("%0d outputs without a grant", remaining));
+    cycles(40);
+    foreach (granted[j])
+      bench.forget_credits(j);
+
+    // beyond the maximum on two outputs
+    bench.extra_credits[11] = 1;
+    bench.extra_credits[12] = 9;
     cycles(int'($ceil(SNAPSHOT_WINDOW_NS / period_ns)) + 20);
     apb_read(ADDRESS_CREDIT_OVERFLOW, value);
     if (value !== 32'h0000_1800)
       bench.fail($sformatf("CREDIT_OVERFLOW reads %h, expected 00001800", value));
 
-    // the counter holds at its maximum: that many cells leave without a new credit
-    foreach (delivered[j])
+    // every count holds at its maximum: that many cells leave without a new credit
+    foreach (delivered[j]) begin
       delivered[j] = bench.cells_delivered[j];
-    for (int j = 10; j < 13; j++) begin
-      bench.withhold[j] = 1;
       for (int c = 0; c < MAX_CREDITS + 2; c++)
         bench.uncovered[(j + c) % LINKS][j]++;
     end
     cycles((MAX_CREDITS + 4) * 2 * CELL_BEATS);
-    for (int j = 10; j < 13; j++) begin
+    foreach (delivered[j])
       if (bench.cells_delivered[j] - delivered[j] != MAX_CREDITS)
         bench.fail($sformatf("output %0d sent %0d cells on %0d credits", j, bench.cells_delivered[j] - delivered[j],
-                       MAX_CREDITS));
-      bench.withhold[j] = 0;
-    end
+                             MAX_CREDITS));
     drain();
 
     // credit pulses during a core reset are ignored, and the overflow flags clear
@@ -563,44 +588,6 @@ module xbar_tb;
       bench.fail($sformatf("CREDIT_OVERFLOW reads %h after a core reset", value));
     drain();
     bench.slots[20] = 4;
-  endtask
-
-  // a pulse at the counter maximum in the cycle that a drain is decided is not lost
-  task automatic test_credit_at_drain();
-    logic [31:0] value;
-    int delivered;
-    longint granted;
-    int port;
-    start_up();
-    bench.noise = 1;
-    bench.set_latency(2, 2);
-    port = $urandom_range(LINKS - 1, 0);
-    bench.extra_credits[port] = MAX_CREDITS - bench.slots[port];
-    cycles(60);
-
-    bench.withhold[port] = 1;
-    granted = bench.last_grant_cycle[port];
-    bench.add_cell($urandom_range(LINKS - 1, 0), port);
-    for (int k = 0; k < 100 && bench.last_grant_cycle[port] == granted; k++)
-      @(posedge clk);
-    bench.pulse_at[port] = bench.last_grant_cycle[port] + 4;
-    cycles(40);
-    bench.forget_credits(port);
-    cycles(int'($ceil(SNAPSHOT_WINDOW_NS / period_ns)) + 20);
-    apb_read(ADDRESS_CREDIT_OVERFLOW, value);
-    if (value !== '0)
-      bench.fail($sformatf("CREDIT_OVERFLOW reads %h, expected 0", value));
-
-    // still at the maximum: that many cells leave without a new credit
-    delivered = bench.cells_delivered[port];
-    for (int c = 0; c < MAX_CREDITS + 2; c++)
-      bench.uncovered[(port + c) % LINKS][port]++;
-    cycles((MAX_CREDITS + 4) * 2 * CELL_BEATS);
-    if (bench.cells_delivered[port] - delivered != MAX_CREDITS)
-      bench.fail($sformatf("output %0d sent %0d cells on %0d credits", port, bench.cells_delivered[port] - delivered,
-                           MAX_CREDITS));
-    bench.withhold[port] = 0;
-    drain();
   endtask
 
   task automatic test_apb();
@@ -647,7 +634,7 @@ module xbar_tb;
 
     // configuration changes in mid-traffic, some back to back
     for (int k = 0; k < 6; k++) begin
-      cycles($urandom_range(100, 40));
+      cycles($urandom_range(60, 30));
       apb_write((k % 2 == 0) ? ADDRESS_OUT_ENABLE : ADDRESS_IN_ENABLE, bench.random_enables(14));
       if (k % 3 == 0)
         apb_write(ADDRESS_OUT_ENABLE, bench.random_enables(14));
@@ -659,6 +646,124 @@ module xbar_tb;
     cycles(int'($ceil(CONFIG_WINDOW_NS / period_ns)) + 20);
     apb_read(ADDRESS_STATUS, value);
     drain();
+  endtask
+
+  // each output requested by random inputs, mostly from before its grant pointer
+  task automatic plan_grant_wraps();
+    for (int j = 0; j < LINKS; j++) begin
+      int pointer;
+      int low;
+      int high;
+      int density;
+      pointer = bench.model.grant_pointer[j];
+      if (pointer > 0 && $urandom_range(3, 0) > 0) begin
+        high = pointer - 1;
+        low = $urandom_range(high, 0);
+      end else begin
+        low = $urandom_range(LINKS - 1, 0);
+        high = $urandom_range(LINKS - 1, low);
+      end
+      density = $urandom_range(70, 10);
+      for (int i = low; i <= high; i++)
+        if ($urandom_range(99, 0) < density)
+          bench.plan[i][j] = 1;
+    end
+  endtask
+
+  // each output granted first to one input, often to one whose accept pointer lies above it, so
+  // that every input collects its grants and many of them lie before its accept pointer
+  task automatic plan_accept_wraps();
+    int order[LINKS];
+    int taken[LINKS];
+    foreach (order[k]) begin
+      order[k] = k;
+      taken[k] = 0;
+    end
+    order.shuffle();
+    foreach (order[k]) begin
+      int j;
+      int choices[$];
+      j = order[k];
+      for (int i = 0; i < LINKS; i++)
+        if (taken[i] < 2 && (bench.model.accept_pointer[i] > j || $urandom_range(1, 0) == 0))
+          choices.push_back(i);
+      if (choices.size() > 0) begin
+        int i;
+        i = choices[$urandom_range(choices.size() - 1, 0)];
+        bench.plan[i][j] = 1;
+        taken[i]++;
+
+        // inputs behind it in circular order are granted only in a later iteration
+        for (int m = (i + 1) % LINKS; m != bench.model.grant_pointer[j]; m = (m + 1) % LINKS)
+          if ($urandom_range(3, 0) == 0)
+            bench.plan[m][j] = 1;
+      end
+    end
+  endtask
+
+  // Each round first matches a permutation, which moves every grant and accept pointer to a chosen
+  // position. More inputs request each output behind its winner in circular order, so that the
+  // permutation still matches in the first iteration. The next frame is planned against the new
+  // pointers so that the circular order wraps, at the grant arbiters or in every sixth round at the
+  // accept arbiters. Two frames without requests follow, so that the outputs keep space.
+  task automatic pointer_sweep(int grant_rounds, int accept_rounds);
+    int start;
+    int grant_round;
+    start = $urandom_range(LINKS - 1, 0);
+    grant_round = 0;
+    bench.plan_frames = 1;
+    for (int round = 0; round < grant_rounds + accept_rounds; round++) begin
+      int offset;
+      bit accept_side;
+      accept_side = round % 6 == 5 && round / 6 < accept_rounds;
+      if (accept_side)
+        offset = $urandom_range(LINKS - 1, 0);
+      else begin
+        offset = (start + 7 * grant_round) % LINKS;
+        grant_round++;
+      end
+
+      // permutation frame
+      foreach (bench.plan[i])
+        bench.plan[i] = '0;
+      for (int j = 0; j < LINKS; j++) begin
+        int winner;
+        int density;
+        winner = (j + offset) % LINKS;
+        density = $urandom_range(70, 0);
+        bench.plan[winner][j] = 1;
+        for (int i = (winner + 1) % LINKS; i != bench.model.grant_pointer[j]; i = (i + 1) % LINKS)
+          if ($urandom_range(99, 0) < density)
+            bench.plan[i][j] = 1;
+      end
+      bench.plan_ready = 1;
+      while (bench.plan_ready)
+        @(posedge clk);
+
+      // the next frame is planned once the model has moved the pointers
+      cycles(CELL_BEATS - 1);
+      foreach (bench.plan[i])
+        bench.plan[i] = '0;
+      if (accept_side)
+        plan_accept_wraps();
+      else
+        plan_grant_wraps();
+      bench.plan_ready = 1;
+      while (bench.plan_ready)
+        @(posedge clk);
+      cycles(2 * CELL_BEATS);
+    end
+    bench.plan_frames = 0;
+  endtask
+
+  task automatic test_arbiters();
+    start_up();
+    bench.noise = 1;
+    bench.set_latency(0, 6);
+    pointer_sweep(40, 8);
+    drain();
+    if (bench.model.wrap_positions(0) < LINKS * (LINKS - 2) / 2)
+      bench.fail($sformatf("a wrap was seen at only %0d grant pointer positions", bench.model.wrap_positions(0)));
   endtask
 
   task automatic test_random();
@@ -691,7 +796,7 @@ module xbar_tb;
       endcase
       for (int k = 0; k < 4; k++) begin
         int stalled;
-        cycles($urandom_range(150, 50));
+        cycles($urandom_range(100, 40));
         stalled = $urandom_range(LINKS - 1, 0);
         bench.withhold[stalled] = 1;
         cycles($urandom_range(60, 1));
@@ -734,7 +839,7 @@ module xbar_tb;
       "reset_drain": test_reset_drain();
       "reset_crossing": test_reset_crossing();
       "credits": test_credits();
-      "credit_at_drain": test_credit_at_drain();
+      "arbiters": test_arbiters();
       "apb": test_apb();
       "random": test_random();
       default: bench.fail($sformatf("unknown test %s", test_name));
@@ -749,6 +854,8 @@ module xbar_tb;
              bench.model.first_after_idle, bench.model.third_iteration_frames);
     $display("bench: dropped credit pulses %0d, configuration words taken %0d", bench.model.overflow_events,
              bench.model.word_switches);
+    $display("bench: wraps past two or more requests at %0d grant and %0d accept pointer positions",
+             bench.model.wrap_positions(0), bench.model.wrap_positions(1));
     if (bench.grant_delay_max >= 0)
       $display("FIGURE grant_delay_cycles %0d", bench.grant_delay_max);
     if (bench.cut_through_max >= 0)

@@ -1,7 +1,7 @@
 BUILD ?= build
 
 SIM_DIR := $(BUILD)/sim
-SIM_TESTS := workload load25 idle fairness idle_single resets reset_drain reset_crossing credits credit_at_drain apb random
+SIM_TESTS := workload load25 idle fairness idle_single resets reset_drain reset_crossing credits arbiters apb random
 SIM_PERIOD ?= 1.111
 SIM_SEED ?= 1
 SIM_THREADS ?= 2
