@@ -23,7 +23,7 @@ testbench's, named by their ``+test=`` plusarg.
      - serious
      - Grants at the pins in cycle 7. Each bitmap leaves out the cells just granted, and every frame
        stands alone.
-     - ``saturate``, with a bound on the single cell's wait
+     - ``fairness``, with a bound on the single cell's wait
    * - 2
      - The matcher's gate closed when no request was present, but the request registers sat under it, so
        the first request after idle was never seen. The grant registers sat under it too, so a grant was
@@ -31,21 +31,21 @@ testbench's, named by their ``+test=`` plusarg.
      - serious
      - Request registers clocked in every sampling cycle, arbiter stages gated by the registered OR of the
        requests, grant and select registers reloaded every frame with zeros.
-     - ``idle`` (idle to one request), ``sparse`` (one grant then an empty frame)
+     - ``idle_single`` (idle to one request, one grant then an empty frame)
    * - 3
      - The tile clock enable followed only held or draining cells, so after a match it could fall in
        cycles 8 to 14, before beat 0 arrived. The cell's first beats were lost in every tile while
        ``eg_valid`` still rose.
      - moderate
      - Enable held while any occupancy, reserved beats included, is above zero.
-     - ``sparse`` (isolated cells, data checked in every slice)
+     - ``idle_single`` (isolated cells, data checked in every slice)
    * - 4
      - Gates below the root and the matcher's gates stayed closed during reset, so pointers and grant
        registers behind them kept stale or unknown values. After a core reset in mid-traffic a buffer's
        write pointer kept 13 while its read pointer returned to 0.
      - serious
      - Every gate's enable includes its domain's reset, and the minimum reset length counts the gates.
-     - ``reset_core``, and the four-state simulation after reset
+     - ``resets`` and ``reset_drain``, and the four-state simulation after reset
    * - 5
      - The configuration crossing restarted idle on a reset of either side. After a core reset alone the
        core's copy of the output enables returned to its reset value while the register kept the written
@@ -53,14 +53,14 @@ testbench's, named by their ``+test=`` plusarg.
      - serious
      - The APB side sends the whole word after every write and on leaving reset. The core keeps every link
        disabled until the first word after its own reset, and ``core_ready`` rises only then.
-     - ``reset_core``, ``reset_apb``, ``reset_both``, with writes before, during and after
+     - ``resets`` and ``reset_crossing``, with each reset alone and both, and writes before, during and after
    * - 6
      - A core reset during a cell's 16 cycles cut the cell short, and the egress contract had no rule for
        the partial cell or its slot.
      - moderate
      - ``core_ready`` falling aborts the cell. The egress discards it, counts its slot as free and
        announces it again.
-     - ``reset_core``, with the reset in each cycle of a drain
+     - ``reset_drain``, with the reset in each cycle of a drain
    * - 7
      - A count of flip-flops, gates and multiplexers gave a tile of 17,000 to 20,000 instances and a band
        of 19,000 to 24,000, and the depth parameter moved a tile by only 1,700. The block could not reach
@@ -76,7 +76,7 @@ testbench's, named by their ``+test=`` plusarg.
      - serious
      - Hierarchical gating, one gate per output row over its entry gates, crossbar register and output
        stage, and one gate per input link enabled by ``in_enable``.
-     - ``idle``, ``load25`` and ``workload`` power on the placed netlist
+     - ``idle``, ``load25`` and ``workload`` power on the routed netlists (own power check)
    * - 9
      - The top's drop figure is its worst node, the band's cell rails included, so spending its whole 1.8%
        between bump and tile pin left nothing for the band's lower grid.
@@ -89,21 +89,21 @@ testbench's, named by their ``+test=`` plusarg.
        and one input got every cell.
      - serious
      - Eligibility and enables sampled in cycle 0 and held for all three iterations.
-     - ``saturate``, whose two backlogged inputs must alternate
+     - ``fairness``, whose two backlogged inputs must alternate
    * - 11
      - After a frame without requests, the registered OR of the requests opened the arbiter gate in cycle
        2, after the grants of iteration 1 were due. The matcher ran two iterations and no pointer moved.
      - serious
      - The grant stage of iteration 1 is clocked in cycle 1 of every frame, and the later stages are gated
        by the registered OR.
-     - ``idle`` (idle to one request)
+     - ``idle_single`` (idle to one request, first-iteration accepts required)
    * - 12
      - No maximum credit count was agreed. A 4-bit counter and an egress with 16 slots wrap to 0 before
        the first cell, and the link never sends.
      - serious
      - At most 31 slots per link, a 5-bit counter, and a pulse beyond the maximum dropped and flagged in
        ``CREDIT_OVERFLOW``.
-     - ``credits``, to the maximum and beyond
+     - ``credits``, to the maximum and beyond, and a credit meeting a drain on every output
    * - 13
      - A grant held for the frame reads as eight grants to an ingress that takes each cycle with
        ``ig_grant_valid`` high as one, while the core has reserved space and selects for one cell.
@@ -116,5 +116,5 @@ traffic at line rate keeps every output eligible, a saturated output sustains li
 beats without overrun, back-to-back cells on one input and one output, the pointer rule, the slice and
 nibble widths, the lockstep of the eight tiles, the pin counts of the tile and band edges, about 200
 signals on M7 over the tiles, and the broadcast to the farthest tile in about 300 ps of 700. The
-``clk_en`` path into a tile's root gate had an estimated 100 to 170 ps of slack inside the tile and is
-checked once the tile's tree is built.
+``clk_en`` path into a tile's root gate had an estimated 100 to 170 ps of slack inside the tile; the
+tile's sign-off, with its tree built, gives it 144 ps at SS.
