@@ -1,0 +1,70 @@
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 12
+
+include tools/core.mk
+include tools/tools.mk
+include tools/sim.mk
+include tools/checks.mk
+
+.PHONY: all check lock bench-check early-check flow-check gate-check-bad floorplan-check floorplan-check-bad signoff
+
+# both levels to GDS, with the hand-off views of each
+all: handoff-tile handoff-core
+
+# the checks of every landing
+check: lock bench-check flow-check gate-check-bad early-check floorplan-check floorplan-check-bad
+
+lock:
+	$(SIGNOFF) lock
+
+# the testbench on the RTL, with its coverage and mutants, at both levels
+bench-check:
+	$(SIGNOFF) run signoff/xbar_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_bench
+	$(SIGNOFF) run signoff/xbar_core.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_bench
+
+# the tile through placement, with the gate on constraints, macros and supplies, and the equivalence
+# of that netlist with the RTL
+flow-check: gate-tile eqcheck-tile
+
+# the gate must fail on a constraint that names a port the tile does not have
+gate-check-bad: $(BUILD)/tile/dplace.odb
+	cat constraints/xbar_tile.func.sdc tests/cases/unmatched_port.sdc > $(BUILD)/tile/gate_bad.sdc
+	! $(MAKE) --no-print-directory gate-tile GATE_SDC=$(BUILD)/tile/gate_bad.sdc
+
+early-check: $(BUILD)/tile/dplace.odb $(BUILD)/core/synth.v
+	$(SIGNOFF) run signoff/xbar_tile.toml --early $(BUILD)/tile/dplace.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_early
+	$(SIGNOFF) run signoff/xbar_core.toml --early $(BUILD)/core/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_early
+
+floorplan-check: $(BUILD)/tile/floorplan.odb $(BUILD)/tile/dplace.odb
+	$(PYTHON) scripts/check_floorplan.py --level tile --stage floorplan --def $(BUILD)/tile/floorplan.def --settings flow/tile/gplace.tcl
+	$(PYTHON) scripts/check_floorplan.py --level tile --stage placed --def $(BUILD)/tile/dplace.def --settings flow/tile/gplace.tcl
+
+# the floorplan check must fail on a pin moved to the wrong edge and layer
+floorplan-check-bad: $(BUILD)/tile/floorplan.odb
+	sed -f tests/cases/floorplan_bad_pin.sed $(BUILD)/tile/floorplan.def > $(BUILD)/tile/floorplan_bad.def
+	! $(PYTHON) scripts/check_floorplan.py --level tile --stage floorplan --def $(BUILD)/tile/floorplan_bad.def --settings flow/tile/gplace.tcl
+
+# every level from a clean checkout to GDS, the tile before the top, then the own checks
+signoff: all
+	@status=0; \
+	$(SIGNOFF) run signoff/xbar_tile.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/xbar_core.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# small copies of the layout pictures for the run records (ImageMagick)
+RECORD_PICTURES := core-placement:core/pictures/core_placement.png:160 \
+  core-band-placement:core/pictures/core_placement_band.png:700 \
+  core-band-clock:core/pictures/core_clock_band.png:500 \
+  tile-placement:tile/pictures/placement.png:700 tile-rows:tile/pictures/rows.png:700 \
+  tile-layout:tile/pictures/layout.png:700
+
+record-pictures:
+	@mkdir -p runs/pictures
+	@for entry in $(RECORD_PICTURES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; source=$${rest%%:*}; width=$${rest##*:}; \
+	  convert $(BUILD)/$$source -resize $${width}x -colors 64 runs/pictures/$$name.png || exit 1; \
+	done
+.PHONY: record-pictures
