@@ -3,6 +3,10 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
 
+# the flow scripts' kit views
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/core.mk
 include tools/tools.mk
 include tools/sim.mk
