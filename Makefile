@@ -58,7 +58,8 @@ signoff: all
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
-# small copies of the layout pictures for the run records (ImageMagick)
+# small copies of the layout pictures for the run records (ImageMagick), and the drop maps that
+# the own checks draw from the sign-off's full-load drop
 RECORD_PICTURES := core-placement:core/pictures/core_placement.png:160 \
   core-band-placement:core/pictures/core_placement_band.png:700 \
   core-band-clock:core/pictures/core_clock_band.png:500 \
@@ -71,4 +72,6 @@ record-pictures:
 	  name=$${entry%%:*}; rest=$${entry#*:}; source=$${rest%%:*}; width=$${rest##*:}; \
 	  convert $(BUILD)/$$source -resize $${width}x -colors 64 runs/pictures/$$name.png || exit 1; \
 	done
+	cp $(BUILD)/checks/ir/xbar_core.png runs/pictures/core-drop.png
+	cp $(BUILD)/checks/ir/xbar_tile.png runs/pictures/tile-drop.png
 .PHONY: record-pictures
