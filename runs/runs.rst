@@ -1,0 +1,26 @@
+Layout runs
+===========
+
+Every run that decided something, at SS with 5% derates and 33 ps of setup uncertainty. Placement rows
+are from the flow's placement reports with ideal clocks; routed rows are from the sign-off, with
+extracted parasitics. WNS and TNS are setup in the functional mode, hold is the worst hold slack over
+SS, TT and FF. Overflow is global routing's, DRC the violations that the sign-off judges. Cell area is the
+placed standard cells without fill and taps. The pictures in ``pictures/`` are small copies of the
+flow's own, made by ``make record-pictures``.
+
+==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
+Run                         Commit   Level  Stage reached        WNS, ps   TNS     Hold, ps   Overflow  DRC    Cell area, um2  Record
+==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
+first placement             fbe5fda  tile   placement            +127.6    0       +8.0       none      n/a    about 3,700     `Trial netlist and placement`_
+first placement             b10a949  top    placement            +70.9     0       +15.5      none      n/a    n/a             `Trial netlist and placement`_
+chains stitched             528499a  tile   placement            +152.6    0       +6.4       none      n/a    about 3,700     `Trial netlist and placement`_
+repeaters placed            0556059  top    placement            +161.1    0       +17.7      none      n/a    n/a             `Trial netlist and placement`_
+routed, sign-off 3          528499a  tile   GDS, sign-off        +71.9     0       +10.0      0         0      3,891           `First pass to GDS and sign-off`_
+routed, sign-off 1          0556059  top    GDS, sign-off        +129      0       +2.6       0         stale  3,721           `First pass to GDS and sign-off`_
+routed, sign-off 3          0556059  top    GDS, sign-off        +111      0       +2.8       0         0      3,721           `First pass to GDS and sign-off`_
+recorded sign-off           0eb5311  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `First pass to GDS and sign-off`_
+recorded sign-off           0eb5311  top    GDS, SIGNOFF PASS    +111.2    0       +2.8       0         0      3,721           `First pass to GDS and sign-off`_
+==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
+
+.. _Trial netlist and placement: trial-placement.rst
+.. _First pass to GDS and sign-off: first-pass.rst
