@@ -311,9 +311,9 @@ $(BUILD)/tile/eqcheck/job.yaml: $(BUILD)/tile/eqcheck/in/ref.v $(BUILD)/tile/eqc
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" > $@
 
-eqcheck-tile: $(BUILD)/tile/eqcheck/job.yaml
+equivalence-tile: $(BUILD)/tile/eqcheck/job.yaml
 	cd $(EQ_DIR.tile) && $(EQCHECK) --config job.yaml
-.PHONY: eqcheck-tile
+.PHONY: equivalence-tile
 
 
 # gate after placement: constraints that match nothing, unconstrained endpoints, illegal macros
