@@ -30,7 +30,7 @@ bench-check:
 
 # the tile through placement, with the gate on constraints, macros and supplies, and the equivalence
 # of that netlist with the RTL
-flow-check: gate-tile eqcheck-tile
+flow-check: gate-tile equivalence-tile
 
 # the gate must fail on a constraint that names a port the tile does not have
 gate-check-bad: $(BUILD)/tile/dplace.odb
