@@ -124,6 +124,21 @@ The power figures rest on activity from the simulator on the routed netlists of 
 tile counted eight times, and come from the timer's power report at SS with the extracted parasitics.
 They leave out glitch power.
 
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These were found by reasoning and by the mutant runs, and no test covers them:
+
+- A clock gate whose enable is stuck at 1 only clocks registers that load the values they hold, so no
+  port shows it (top mutant 4, tile control mutants 100 and 106). Only the power check would.
+- A status snapshot loaded on every APB edge rather than on its handshake gives fresher values that the
+  interface specification allows, so no read shows it (top mutant 8).
+- The bench bounds the crossing latencies with windows of 150 ns (a configuration word in use, a
+  snapshot's age, ``core_ready`` after reset) rather than exact cycles, and accepts either the running
+  nibble or 0 on ``eg_data`` at the fourth clock edge after ``rst_n`` falls.
+- The power figures leave out glitch power, and the activity of the idle and 25% load runs covers about
+  900 and 1,800 ns of simulated time.
+
 .. image:: pictures/core-band-clock.png
    :width: 400
 
