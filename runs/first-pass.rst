@@ -136,8 +136,8 @@ These were found by reasoning and by the mutant runs, and no test covers them:
 - The bench bounds the crossing latencies with windows of 150 ns (a configuration word in use, a
   snapshot's age, ``core_ready`` after reset) rather than exact cycles, and accepts either the running
   nibble or 0 on ``eg_data`` at the fourth clock edge after ``rst_n`` falls.
-- The power figures leave out glitch power, and the activity of the idle and 25% load runs covers about
-  900 and 1,800 ns of simulated time.
+- The power figures leave out glitch power, and the activity windows of the idle and 25% load runs
+  cover under 2 us of simulated time each.
 
 .. image:: pictures/core-band-clock.png
    :width: 400
