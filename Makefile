@@ -41,9 +41,11 @@ early-check: $(BUILD)/tile/dplace.odb $(BUILD)/core/synth.v
 	$(SIGNOFF) run signoff/xbar_tile.toml --early $(BUILD)/tile/dplace.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_early
 	$(SIGNOFF) run signoff/xbar_core.toml --early $(BUILD)/core/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_early
 
-floorplan-check: $(BUILD)/tile/floorplan.odb $(BUILD)/tile/dplace.odb
+floorplan-check: $(BUILD)/tile/floorplan.odb $(BUILD)/tile/dplace.odb $(BUILD)/core/dplace.odb
 	$(PYTHON) scripts/check_floorplan.py --level tile --stage floorplan --def $(BUILD)/tile/floorplan.def --settings flow/tile/gplace.tcl
 	$(PYTHON) scripts/check_floorplan.py --level tile --stage placed --def $(BUILD)/tile/dplace.def --settings flow/tile/gplace.tcl
+	$(PYTHON) scripts/check_floorplan.py --level core --stage placed --def $(BUILD)/core/dplace.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS.core)) --settings flow/core/gplace.tcl
 
 # the floorplan check must fail on a pin moved to the wrong edge and layer
 floorplan-check-bad: $(BUILD)/tile/floorplan.odb
