@@ -93,3 +93,7 @@ max = 6
 [[goal]]
 figure = "bench_max_grant_delay_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 75290.0

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 56000
+cells = 38600
 
 [limits]
 ir_drop_pct = 0.6
@@ -23,3 +23,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+[[goal]]
+figure = "die_area_um2"
+max = 6803.0
