@@ -49,6 +49,21 @@ set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 
+# worst setup and hold at the registers of the top and of each block instance
+foreach pin [all_registers -data_pins] {
+  set group top
+  regexp {^([^/]+)/} [get_full_name [get_cells -of_objects $pin]] -> group
+  foreach side {max min} {
+    set slack [get_property $pin slack_$side]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    if {![info exists worst($side,$group)] || $slack < $worst($side,$group)} {
+      set worst($side,$group) $slack
+    }
+  }
+}
+
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(PATHS)
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(PATHS)
 
@@ -66,22 +81,37 @@ puts $result [format "setup_wns %.1f" $setup_wns]
 puts $result [format "setup_tns %.1f" $setup_tns]
 puts $result [format "hold_wns %.1f" $hold_wns]
 puts $result [format "hold_tns %.1f" $hold_tns]
+foreach key [lsort -dictionary [array names worst]] {
+  lassign [split $key ,] side group
+  puts $result [format "%s_wns:%s %.1f" [dict get {max setup min hold} $side] [string map {\\ {}} $group] $worst($key)]
+}
 
 # insertion delay of the core clock at the rising-edge registers of both levels, midway between early
-# and late arrival, once the trees are propagated
+# and late arrival, once the trees are propagated, over all registers and by group (the top's own
+# registers, then each block instance)
 if {$::env(CLOCKS) eq "propagated"} {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks clk] -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early ne "" && $late ne ""} {
-      lappend arrivals [expr {($early + $late) / 2.0}]
+      set time [expr {($early + $late) / 2.0}]
+      lappend arrivals $time
+      set group top
+      regexp {^([^/]+)/} [get_full_name [get_cells -of_objects $pin]] -> group
+      dict lappend groups $group $time
     }
   }
   if {[llength $arrivals] > 0} {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     puts $result [format "insertion_clk %d %.1f %.1f %.1f" [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
       $mean [tcl::mathfunc::max {*}$arrivals]]
+    foreach group [lsort -dictionary [dict keys $groups]] {
+      set times [dict get $groups $group]
+      puts $result [format "insertion_clk:%s %d %.1f %.1f %.1f" [string map {{\\} {} { } {}} $group] [llength $times] \
+        [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times]]
+    }
   }
 }
 puts $result "end"

@@ -97,7 +97,8 @@ constrain_built_tree
 # tiles against the band
 source flow/core/balance.tcl
 set estimate {estimate_parasitics -placement}
-balance_tiles BUFx4_ASAP7_75t_L [expr {$column_x + 4}] [expr {$middle - 0.5}]
+trim_taps
+balance_tiles BUFx4_ASAP7_75t_SL [expr {$column_x + 4}] [expr {$middle - 0.5}]
 
 set_dont_touch [get_cells {clock_root* clock_trunk* clock_north_* clock_south_* clock_tap_*}]
 detailed_placement
@@ -107,7 +108,7 @@ constrain_built_tree
 # repairs at both corners
 repair_design
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_timing -hold -hold_margin 8 -hold_missed_only
 detailed_placement
 check_placement
 estimate_parasitics -placement

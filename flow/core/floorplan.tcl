@@ -106,12 +106,12 @@ proc tile_pin_y {port} {
 
 foreach port [get_ports ig_data*] {
   set y [on_track [tile_pin_y $port] $m4_offset $m4_pitch]
-  place_pin -pin_name [get_full_name $port] -layer M4 -location [list 0 $y] \
+  place_pin -pin_name [get_full_name $port] -layer M4 -location [list [expr {$pin_depth / 2}] $y] \
     -pin_size [list $pin_depth 0.024]
 }
 foreach port [get_ports eg_data*] {
   set y [on_track [tile_pin_y $port] $m4_offset $m4_pitch]
-  place_pin -pin_name [get_full_name $port] -layer M4 -location [list $die_width $y] \
+  place_pin -pin_name [get_full_name $port] -layer M4 -location [list [expr {$die_width - $pin_depth / 2}] $y] \
     -pin_size [list $pin_depth 0.024]
 }
 
@@ -135,7 +135,7 @@ if {[llength $west_order] != [llength $west_band_ports]} {
 }
 set y [expr {$band_bottom + ($band_height - ([llength $west_order] - 1) * $west_pitch) / 2}]
 foreach name $west_order {
-  place_pin -pin_name $name -layer M4 -location [list 0 [on_track $y $m4_offset $m4_pitch]] \
+  place_pin -pin_name $name -layer M4 -location [list [expr {$pin_depth / 2}] [on_track $y $m4_offset $m4_pitch]] \
     -pin_size [list $pin_depth 0.024]
   set y [expr {$y + $west_pitch}]
 }
@@ -157,7 +157,7 @@ set east_tracks [expr {floor(($band_height - 2 * $band_margin) / [llength $east_
 set east_pitch [expr {$east_tracks * $m4_pitch}]
 set y [expr {$band_bottom + ($band_height - ([llength $east_order] - 1) * $east_pitch) / 2}]
 foreach name $east_order {
-  place_pin -pin_name $name -layer M4 -location [list $die_width [on_track $y $m4_offset $m4_pitch]] \
+  place_pin -pin_name $name -layer M4 -location [list [expr {$die_width - $pin_depth / 2}] [on_track $y $m4_offset $m4_pitch]] \
     -pin_size [list $pin_depth 0.024]
   set y [expr {$y + $east_pitch}]
 }

@@ -12,11 +12,12 @@ report_worst_slack -min
 global_route -start_incremental
 source flow/core/balance.tcl
 set estimate {estimate_parasitics -global_routing}
+trim_taps
 set band_box [[[ord::get_db_block] findInst [get_full_name [get_cells clock_band*]]] getBBox]
-balance_tiles BUFx4_ASAP7_75t_L [microns [$band_box xMin]] [microns [$band_box yMin]]
+balance_tiles BUFx4_ASAP7_75t_SL [microns [$band_box xMin]] [microns [$band_box yMin]]
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap -few_cells
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_timing -hold -hold_margin 8 -hold_missed_only
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -40,12 +40,14 @@ foreach clock {clk apb_clk} {
   puts $report [format "clock %s registers %d latency %.1f to %.1f ps mean %.1f spread %.1f ps" \
     $clock [llength $arrivals] $low $high $mean [expr {$high - $low}]]
 }
-set insertion [tile_insertion $::env(TILE_LIB)]
+set scene [lindex [lmap scene [sta::scenes] {$scene name}] 0]
+set ::insertion($scene) [read_insertion $::env(TILE_INSERTION)]
+set ::slew_table($scene) [slew_table $::env(TILE_LIB)]
 set mean [mean_clock_arrival clk]
 foreach pin [tile_clock_pins] {
-  set arrival [rise_arrival $pin [lindex [lmap scene [sta::scenes] {$scene name}] 0]]
-  puts $report [format "tile %s pin %.1f ps insertion %.1f ps against the mean %+.1f ps" \
-    [get_full_name $pin] $arrival $insertion [expr {$arrival + $insertion - $mean}]]
+  set registers [tile_registers $pin $scene]
+  puts $report [format "tile %s pin %.1f ps registers %.1f ps against the mean %+.1f ps" \
+    [get_full_name $pin] [rise_arrival $pin $scene] $registers [expr {$registers - $mean}]]
 }
 
 # registers on port paths against the mean
