@@ -1,0 +1,1 @@
+/^  PIN VSS$/,/^  END VSS$/d
