@@ -146,9 +146,9 @@ check-scan-bad: $(CELL_MODELS) $(CHECK_INPUTS)/tile/stage
 	@cat $(SCAN_DIR)/tile_cut_verdict.txt
 	@grep -q '^SCAN FAIL ' $(SCAN_DIR)/tile_cut_verdict.txt
 
-# flat timing of the top with its eight tiles, in both modes at the slow and fast corners
+# flat timing of the top with its eight tiles, in both modes at the slow, typical and fast corners
 TIMING_DIR := $(CHECKS_DIR)/timing
-TIMING_RUNS := func:ss shift:ss func:ff shift:ff
+TIMING_RUNS := func:ss shift:ss func:tt shift:tt func:ff shift:ff
 TIMING_SDC.func = $(SDC_FUNC.core)
 TIMING_SDC.shift = $(SDC_SHIFT.core)
 TIMING_BAD_SED := tests/cases/timing_period_cut.sed

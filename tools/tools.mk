@@ -243,10 +243,11 @@ $(BUILD)/tile/stamps/abstract_$(1).sum: $(TILE_ROUTED) $(TILE_ABSTRACT)/xbar_til
 	@$(STAGE_HASH) $$@ $(TILE_ROUTED) $(TILE_ABSTRACT)/xbar_tile.view.sdc flow/common/abstract.tcl \
 	  $(FLOW_HELPERS) -- "$(call layout_settings,tile)" '$(LIBS.$(1))'
 
-$(TILE_ABSTRACT)/xbar_tile_$(1).lib $(2) &: $(BUILD)/tile/stamps/abstract_$(1).sum
+$(TILE_ABSTRACT)/xbar_tile_$(1).lib $(TILE_ABSTRACT)/xbar_tile_$(1).insertion $(2) &: $(BUILD)/tile/stamps/abstract_$(1).sum
 	@echo "[tile] abstract $(1)"
 	@$(call layout_env,tile) LIBS='$(LIBS.$(1))' SDC=$(TILE_ABSTRACT)/xbar_tile.view.sdc CLOCK_TREE_BUILT=1 \
 	  IN_FILE=$(TILE_ROUTED) CORNER=$(1) OUT_LIB=$(TILE_ABSTRACT)/xbar_tile_$(1).lib OUT_LEF=$(2) \
+	  OUT_INSERTION=$(TILE_ABSTRACT)/xbar_tile_$(1).insertion \
 	  $(LAYPNR) flow/common/abstract.tcl > $(BUILD)/tile/logs/abstract_$(1).log 2>&1 \
 	  || { tail -30 $(BUILD)/tile/logs/abstract_$(1).log; exit 1; }
 endef
@@ -255,7 +256,7 @@ $(eval $(call abstract_rules,ff,))
 $(eval $(call abstract_rules,tt,))
 
 abstract-tile: $(TILE_ABSTRACT)/xbar_tile.lef $(TILE_ABSTRACT)/xbar_tile_ss.lib $(TILE_ABSTRACT)/xbar_tile_ff.lib \
-  $(TILE_ABSTRACT)/xbar_tile_tt.lib
+  $(TILE_ABSTRACT)/xbar_tile_tt.lib $(foreach corner,ss ff tt,$(TILE_ABSTRACT)/xbar_tile_$(corner).insertion)
 .PHONY: abstract-tile
 
 # hand-off views of the tile: GDS, LEF, Liberty at each corner, netlist, parasitics and the constraints of
