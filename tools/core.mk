@@ -13,7 +13,7 @@ TILE_FLOORPLAN_DEF := $(wildcard $(BUILD)/tile/floorplan.def)
 ifeq ($(words $(wildcard $(TILE_ABSTRACT_DIR)/xbar_tile.lef $(TILE_ABSTRACT_DIR)/xbar_tile_ss.lib)),2)
 TILE_SOURCE_DIR := $(TILE_ABSTRACT_DIR)
 TILE_VIEWS := xbar_tile.lef xbar_tile_ss.lib $(notdir $(wildcard $(TILE_ABSTRACT_DIR)/xbar_tile_ff.lib \
-  $(TILE_ABSTRACT_DIR)/xbar_tile_tt.lib))
+  $(TILE_ABSTRACT_DIR)/xbar_tile_tt.lib $(TILE_ABSTRACT_DIR)/xbar_tile_*.insertion))
 else
 TILE_SOURCE_DIR := $(TILE_PLACEHOLDER_DIR)
 TILE_VIEWS := xbar_tile.lef xbar_tile_ss.lib
@@ -78,6 +78,9 @@ place-core: $(BUILD)/core/reports/place_func.txt $(BUILD)/core/reports/place_shi
 # Stages after placement time the slow and fast corners in one session, with the tiles' own views
 # at each. Each reads the previous stage's database and writes its own.
 TILE_LIB_FAST.core := $(TILE_VIEWS_DIR)/xbar_tile_ff.lib
+
+# the tiles' mean register insertion at each corner, against which the trunk is balanced
+TILE_INSERTION.core := $(filter %.insertion,$(addprefix $(TILE_VIEWS_DIR)/,$(TILE_VIEWS)))
 CORNER_STAGES.core := cts grt route eco
 CORNER_PREVIOUS.cts := $(BUILD)/core/dplace.odb
 CORNER_PREVIOUS.grt := $(BUILD)/core/cts.odb
@@ -86,12 +89,13 @@ CORNER_PREVIOUS.eco := $(BUILD)/core/route.odb
 
 corner_env = $(call layout_env,core) LIBS='$(LIBS.ss) $(MACRO_LIBS.core)' \
   LIBS_FAST='$(LIBS.ff) $(TILE_LIB_FAST.core)' TILE_LIB=$(MACRO_LIBS.core) \
-  TILE_LIB_FAST=$(TILE_LIB_FAST.core) SDC=$(SDC_FUNC.core) SDC_SHIFT=$(SDC_SHIFT.core)
+  TILE_LIB_FAST=$(TILE_LIB_FAST.core) SDC=$(SDC_FUNC.core) SDC_SHIFT=$(SDC_SHIFT.core) \
+  TILE_INSERTION_SS=$(TILE_VIEWS_DIR)/xbar_tile_ss.insertion TILE_INSERTION_FF=$(TILE_VIEWS_DIR)/xbar_tile_ff.insertion
 
 define corner_stage_rules
-$(BUILD)/core/stamps/$(1).sum: $(CORNER_PREVIOUS.$(1)) $(MACRO_LIBS.core) $(TILE_LIB_FAST.core) FORCE
-	@$$(STAGE_HASH) $$@ $$< flow/core/$(1).tcl flow/core/corners.tcl $$(SDC_FUNC.core) \
-	  $(MACRO_LIBS.core) $(TILE_LIB_FAST.core) -- "$$(call layout_settings,core)" '$$(LIBS.ss)' '$$(LIBS.ff)'
+$(BUILD)/core/stamps/$(1).sum: $(CORNER_PREVIOUS.$(1)) $(MACRO_LIBS.core) $(TILE_LIB_FAST.core) $(TILE_INSERTION.core) FORCE
+	@$$(STAGE_HASH) $$@ $$< flow/core/$(1).tcl flow/core/corners.tcl flow/core/balance.tcl $$(SDC_FUNC.core) \
+	  $(MACRO_LIBS.core) $(TILE_LIB_FAST.core) $(TILE_INSERTION.core) -- "$$(call layout_settings,core)" '$$(LIBS.ss)' '$$(LIBS.ff)'
 
 $(BUILD)/core/$(1).odb: $(BUILD)/core/stamps/$(1).sum
 	@mkdir -p $(BUILD)/core/reports $(BUILD)/core/logs
@@ -139,9 +143,10 @@ ROUTED_SDC.shift = $(SDC_SHIFT.core)
 
 define routed_core_rules
 $(BUILD)/core/reports/routed_$(1)_$(2).txt: $(BUILD)/core/final.odb flow/core/routed_report.tcl \
-  flow/core/balance.tcl $(TILE_VIEWS_DIR)/xbar_tile_$(2).lib
+  flow/core/balance.tcl $(TILE_VIEWS_DIR)/xbar_tile_$(2).lib $(TILE_VIEWS_DIR)/xbar_tile_$(2).insertion
 	@echo "[core] routed report $(1) $(2)"
 	@$$(call layout_env,core) LIBS='$$(ROUTED_LIBS.$(2))' TILE_LIB=$(TILE_VIEWS_DIR)/xbar_tile_$(2).lib \
+	  TILE_INSERTION=$(TILE_VIEWS_DIR)/xbar_tile_$(2).insertion \
 	  SDC=$$(ROUTED_SDC.$(1)) MODE=$(1) CORNER=$(2) IN_FILE=$(BUILD)/core/final.odb \
 	  SPEF=$(BUILD)/core/final.spef REPORT=$$@ SDC_OUT=$(BUILD)/core/reports/routed_$(1)_$(2).sdc \
 	  $$(LAYPNR) flow/core/routed_report.tcl > $(BUILD)/core/logs/routed_report_$(1)_$(2).log 2>&1 \
@@ -151,6 +156,109 @@ endef
 ROUTED_REPORTS.core := $(foreach mode,func shift,$(foreach corner,ss ff tt,\
   $(BUILD)/core/reports/routed_$(mode)_$(corner).txt))
 $(foreach mode,func shift,$(foreach corner,ss ff tt,$(eval $(call routed_core_rules,$(mode),$(corner)))))
+
+# Abstract of the top for the chip: LEF, and one Liberty for each corner, each written from the routed
+# layout in a session of its own with the tiles' views of the same corner. The constraints are the
+# functional ones without the driving cells, as for the tile, and without the case analysis on scan_en,
+# so that the model keeps the enable's arcs for shift. Every other arc comes out the same with scan_en
+# free.
+CORE_ABSTRACT := $(BUILD)/core/abstract
+CORE_ROUTED := $(BUILD)/core/final.odb
+CORE_VIEW_SDC := $(CORE_ABSTRACT)/xbar_core.view.sdc
+
+$(CORE_VIEW_SDC): constraints/xbar_core.func.sdc tools/core.mk
+	@mkdir -p $(@D)
+	@sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
+
+define core_abstract_rules
+$(BUILD)/core/stamps/abstract_$(1).sum: $(CORE_ROUTED) $(CORE_VIEW_SDC) $(TILE_VIEWS_DIR)/xbar_tile_$(1).lib FORCE
+	@$$(STAGE_HASH) $$@ $(CORE_ROUTED) $(CORE_VIEW_SDC) $(TILE_VIEWS_DIR)/xbar_tile_$(1).lib flow/common/abstract.tcl \
+	  $$(FLOW_HELPERS) -- "$$(call layout_settings,core)" '$$(LIBS.$(1))'
+
+$(CORE_ABSTRACT)/xbar_core_$(1).lib $(2) &: $(BUILD)/core/stamps/abstract_$(1).sum
+	@mkdir -p $(BUILD)/core/logs
+	@echo "[core] abstract $(1)"
+	@$$(call layout_env,core) LIBS='$$(LIBS.$(1)) $(TILE_VIEWS_DIR)/xbar_tile_$(1).lib' SDC=$(CORE_VIEW_SDC) \
+	  CLOCK_TREE_BUILT=1 IN_FILE=$(CORE_ROUTED) CORNER=$(1) OUT_LIB=$(CORE_ABSTRACT)/xbar_core_$(1).lib OUT_LEF=$(2) \
+	  $$(LAYPNR) flow/common/abstract.tcl > $(BUILD)/core/logs/abstract_$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/core/logs/abstract_$(1).log; exit 1; }
+endef
+$(eval $(call core_abstract_rules,ss,$(CORE_ABSTRACT)/xbar_core.lef))
+$(eval $(call core_abstract_rules,ff,))
+$(eval $(call core_abstract_rules,tt,))
+
+CORE_VIEWS := $(addprefix $(CORE_ABSTRACT)/,xbar_core.lef xbar_core_ss.lib xbar_core_tt.lib xbar_core_ff.lib)
+abstract-core: $(CORE_VIEWS)
+.PHONY: abstract-core
+
+# The top's Liberty, placed once in a shell, against flat timing of the top with its eight tiles:
+# port slacks at SS and FF under the same bare constraints, and the clock insertion of the flat view
+# at every corner. A view may differ from flat timing by no more than the hold uncertainty of 8 ps.
+VIEWS_CHECK := $(BUILD)/core/views
+VIEW_TOLERANCE := 8
+VIEW_COMPARED := ss ff
+VIEW_FLAT := ss tt ff
+VIEWS_BAD_SED := tests/cases/views_missing_arcs.sed
+BAD_VIEW = $(VIEWS_CHECK)/bad_ss.txt
+
+$(VIEWS_CHECK)/shell.v: $(BUILD)/core/final.v scripts/compare_views.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/compare_views.py shell --netlist $< --top xbar_core --out $@
+
+# $(1) view, $(2) corner, $(3) libraries, $(4) netlists, $(5) top, $(6) result
+view_session = env THREADS=$(THREADS) VIEW=$(1) CORNER=$(2) LIBS='$(3)' NETLISTS='$(4)' TOP=$(5) \
+  SPEF_TOP=$(BUILD)/core/final.spef SPEF_BLOCK=$(BUILD)/tile/final.spef RESULT=$(6) \
+  $(LAYPNR) scripts/compare_views.tcl > $(basename $(6)).log 2>&1 || { tail -20 $(basename $(6)).log; exit 1; }
+
+define view_rules
+$(VIEWS_CHECK)/flat_$(1).txt: $(BUILD)/core/final.v $(BUILD)/core/final.spef $(BUILD)/tile/final.v \
+  $(BUILD)/tile/final.spef scripts/compare_views.tcl
+	@mkdir -p $$(@D)
+	@echo "[core] flat timing for the views, $(1)"
+	@$$(call view_session,flat,$(1),$$(LIBS.$(1)),$(BUILD)/core/final.v $(BUILD)/tile/final.v,xbar_core,$$@)
+
+$(VIEWS_CHECK)/model_$(1).txt: $(VIEWS_CHECK)/shell.v $(CORE_ABSTRACT)/xbar_core_$(1).lib scripts/compare_views.tcl
+	@echo "[core] timing view in its shell, $(1)"
+	@$$(call view_session,model,$(1),$$(LIBS.$(1)) $(CORE_ABSTRACT)/xbar_core_$(1).lib,$$<,xbar_core_shell,$$@)
+endef
+$(foreach corner,$(VIEW_FLAT),$(eval $(call view_rules,$(corner))))
+
+compare-views: $(foreach corner,$(VIEW_FLAT),$(VIEWS_CHECK)/flat_$(corner).txt) \
+  $(foreach corner,$(VIEW_COMPARED),$(VIEWS_CHECK)/model_$(corner).txt)
+	@$(PYTHON) scripts/compare_views.py table --tolerance $(VIEW_TOLERANCE) --out $(VIEWS_CHECK)/compare.rst \
+	  $(foreach corner,$(VIEW_FLAT),--run flat:$(corner):$(VIEWS_CHECK)/flat_$(corner).txt) \
+	  $(foreach corner,$(VIEW_COMPARED),--run model:$(corner):$(VIEWS_CHECK)/model_$(corner).txt)
+
+# the comparison must fail on a slow view that lost the arcs of one credit input
+compare-views-bad: $(VIEWS_CHECK)/flat_ss.txt $(VIEWS_CHECK)/shell.v $(CORE_ABSTRACT)/xbar_core_ss.lib
+	@echo "[core] timing views, one input without arcs"
+	@sed -f $(VIEWS_BAD_SED) $(CORE_ABSTRACT)/xbar_core_ss.lib > $(VIEWS_CHECK)/bad_ss.lib
+	@! cmp -s $(CORE_ABSTRACT)/xbar_core_ss.lib $(VIEWS_CHECK)/bad_ss.lib
+	@$(call view_session,model,ss,$(LIBS.ss) $(VIEWS_CHECK)/bad_ss.lib,$(VIEWS_CHECK)/shell.v,xbar_core_shell,$(BAD_VIEW))
+	@$(PYTHON) scripts/compare_views.py table --tolerance $(VIEW_TOLERANCE) --run flat:ss:$(VIEWS_CHECK)/flat_ss.txt \
+	  --run model:ss:$(BAD_VIEW) > $(VIEWS_CHECK)/bad_verdict.txt || true
+	@tail -3 $(VIEWS_CHECK)/bad_verdict.txt
+	@grep -q '^VIEWS FAIL ' $(VIEWS_CHECK)/bad_verdict.txt
+.PHONY: compare-views compare-views-bad
+
+# The abstract LEF against the routed layout: outline, every pin's shapes, signal pins within the top's
+# layers, obstructions over the whole block up to M9, and supply pins on M9 under the 16 um bump pads.
+LEF_CHECK = $(PYTHON) scripts/compare_views.py lef --layout $(BUILD)/core/final.def --bumps $(BUILD)/core/bumps.txt \
+  --pad 16 --supply-layer M9 --signal-layers M1 M2 M3 M4 M5 M6 M7 --obstructed M1 M2 M3 M4 M5 M6 M7 M8 M9
+LEF_BAD_SED := tests/cases/views_no_ground_pin.sed
+
+check-lef-core: $(CORE_ABSTRACT)/xbar_core.lef $(BUILD)/core/final.def
+	@$(LEF_CHECK) --lef $<
+
+# the LEF check must fail on an abstract without its ground pins
+check-lef-core-bad: $(CORE_ABSTRACT)/xbar_core.lef $(BUILD)/core/final.def
+	@mkdir -p $(VIEWS_CHECK)
+	@sed -f $(LEF_BAD_SED) $< > $(VIEWS_CHECK)/bad.lef
+	@! cmp -s $< $(VIEWS_CHECK)/bad.lef
+	@$(LEF_CHECK) --lef $(VIEWS_CHECK)/bad.lef > $(VIEWS_CHECK)/bad_lef_verdict.txt || true
+	@cat $(VIEWS_CHECK)/bad_lef_verdict.txt
+	@grep -q '^VIEWS FAIL .*VSS has no pin' $(VIEWS_CHECK)/bad_lef_verdict.txt
+.PHONY: check-lef-core check-lef-core-bad
 
 # hand-off views of the top
 HANDOFF.core := $(BUILD)/core/handoff
@@ -165,8 +273,12 @@ $(HANDOFF.core)/xbar_core.gds $(HANDOFF.core)/xbar_core.v $(HANDOFF.core)/xbar_c
 $(HANDOFF.core)/xbar_core.%.sdc:
 	@mkdir -p $(@D)
 	cp $(BUILD)/core/reports/routed_$*_ss.sdc $@
+$(HANDOFF.core)/%: $(CORE_ABSTRACT)/%
+	@mkdir -p $(@D)
+	cp $< $@
 
 route-core: $(BUILD)/core/final.gds $(ROUTED_REPORTS.core) $(addprefix $(BUILD)/core/pictures/core_,clock.png \
   routing.png layout.png)
-handoff-core: $(addprefix $(HANDOFF.core)/xbar_core,.gds .v .spef .func.sdc .shift.sdc)
+handoff-core: $(addprefix $(HANDOFF.core)/xbar_core,.gds .v .spef .func.sdc .shift.sdc .lef _ss.lib _tt.lib _ff.lib) \
+  compare-views
 .PHONY: route-core handoff-core
