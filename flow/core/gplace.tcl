@@ -72,7 +72,7 @@ region south_launch [$die xMin] $band_bottom [$die xMax] [expr {$band_bottom + $
 # The band holds about a third of its area in cells, so a target density well above that keeps
 # each unit close to its pins instead of spreading it over the channels and strips.
 set_placement_padding -global -left 1 -right 1
-global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 
 if {$::env(SCAN_STITCH) ne ""} {
   source $::env(SCAN_STITCH)
