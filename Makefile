@@ -11,6 +11,8 @@ include tools/core.mk
 include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/drop.mk
+include tools/reports.mk
 
 .PHONY: all check lock bench-check early-check flow-check gate-check-bad floorplan-check floorplan-check-bad signoff
 
@@ -76,4 +78,6 @@ record-pictures:
 	done
 	cp $(BUILD)/checks/ir/xbar_core.png runs/pictures/core-drop.png
 	cp $(BUILD)/checks/ir/xbar_tile.png runs/pictures/tile-drop.png
+	convert $(BUILD)/checks/drop/map/VDD.png -resize 500x -colors 64 runs/pictures/full-load-drop-vdd.png
+	convert $(BUILD)/checks/drop/map/VSS.png -resize 500x -colors 64 runs/pictures/full-load-drop-vss.png
 .PHONY: record-pictures
