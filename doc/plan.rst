@@ -407,7 +407,9 @@ Floorplan
 ---------
 
 The tile's die is 116.64 um wide and 58.32 um tall, and the top's die is 127.44 um wide and 590.76 um
-tall. `Tile outline`_, `Band height`_ and `Channels and die`_ derive them.
+tall. `Tile outline`_, `Band height`_ and `Channels and die`_ derive them. Both outlines are limits of the
+design from RTL freeze on: the tile's die area may not exceed 6,803 um2 and the top's 75,290 um2, and
+the sign-off measures each against its limit.
 
 The tile is twice as wide as it is tall, sized from its synthesized area at 50% starting utilization
 because its crossbar is bound by wires. Data flows from west to east. The ``in_data`` pins lie on M4
@@ -462,6 +464,169 @@ On the band's west edge each link's request bitmap stands with its grant, from l
 each output link's valid, first and credit with ``core_ready`` and ``rst_n`` in the middle, and the APB
 port at the north end beside the register block. The supply pins are on M6 in the tile and on M9 at the
 top (see `Power grid and static drop`_).
+
+Power
+-----
+
+At full load the tiles take 50.0 mW of the core's 54.5 mW, and the clock trees and gates of both levels,
+22.5 mW, are its largest part. With no cell in flight the root gate of every tile is off (see `Clock
+gating`_), so an idle core keeps only the clock trunk up to the tiles' root gates and the band's ungated
+flip-flops running, and half of its 2.4 mW is leakage.
+
+Idle power must be at most 15% of full-load power, and power at 25% load at most 40%. Each figure is the
+standard-cell power of the whole core, the top with its eight tiles, at SS, 0.63 V and 100 C. It is
+computed by the timer from the routed netlists and extracted parasitics of both levels and from the
+activity that the simulator records on those netlists during one testbench run. Each tile keeps its own
+activity.
+
+Runs and windows
+~~~~~~~~~~~~~~~~
+
+=========  ============  ===========================================================  ==============
+Figure     Run           Traffic in the window                                        Window
+=========  ============  ===========================================================  ==============
+full load  ``workload``  every input sends a cell every 16 cycles to its output in a  16,000 cycles
+                         random permutation, with random payload
+idle       ``idle``      every link enabled, no request and no APB transfer           4,000 cycles
+25% load   ``load25``    every input receives a cell with probability 156 in 10,000   48,000 cycles
+                         in each cycle, for an output drawn uniformly, with random
+                         payload
+=========  ============  ===========================================================  ==============
+
+The window of ``workload`` and ``load25`` opens after 160 cycles of traffic, and that of ``idle`` 60
+cycles after the configuration. The testbench prints the window's bounds as ``window_from_ns`` and
+``window_to_ns``, and the plusarg ``+window_cycles`` sets its length. Without it the runs keep their
+windows of 1,600, 640 and 1,280 cycles. Each run is simulated with seeds 1, 2 and 3. A figure is that
+of seed 1, the other seeds give its spread, and the ratios of every seed must meet the limits.
+
+The 25% load run draws its cells at random, so its power follows the number of cells that a seed
+offers. Its window is long enough to hold the ratio within half a point. The full-load figure changes
+with the permutation alone, and idle power is the same for every seed. The power check gave these
+spreads over seeds 1 to 3 on the netlists of the figures below:
+
+===========================================  ==============  ================
+Windows (full load, idle, 25% load), cycles  Idle ratio      25% load ratio
+===========================================  ==============  ================
+1,600, 640, 1,280                            4.4%            35.7 to 36.9%
+16,000, 4,000, 16,000                        4.4%            35.4 to 36.3%
+48,000, 4,000, 48,000                        4.4%            35.5 to 35.9%
+16,000, 4,000, 48,000                        4.4%            35.5 to 35.9%
+===========================================  ==============  ================
+
+Activity and power
+~~~~~~~~~~~~~~~~~~
+
+The simulator runs the testbench on the routed netlists with the kit's cell models, in four states and
+without delays. Over the window it records the toggle count and the time at 0 and at 1 of every net
+below the testbench's ``xbar_core`` instance. The timer takes activity only from the pins of leaf cells,
+so each net's record is copied to every cell pin on the net. The timer then sums the internal, switching
+and leakage power of each leaf cell from the kit's SS tables, with the extracted parasitics of the top
+and of each tile instance and the 10 fF output loads of the constraints. A register's internal power
+includes that of its clock pin.
+
+The check fails when less than 95% of the pins have activity, when the activity does not cover the
+window to within 2 ns, when the bench fails on the netlists, or when any seed's ratio exceeds its
+limit. It also fails when the units do not add up to the total within 0.1%, or when the clock cells
+found by name differ from the timer's clock group by more than 0.05% of the total.
+
+The toggle rate of a unit is the number of transitions per output pin of its cells in a ``clk`` cycle of
+1.111 ns, averaged over those pins. A free-running clock has a rate of 2.
+
+Units
+~~~~~
+
+The units follow the instance names. A tile's logic cells without a register name belong to the unit
+whose registers or clock gate enables they feed, and logic that feeds more than one unit is shared
+control. The clock units hold the tree buffers and the clock gates, which form the timer's clock group.
+
+===================================  =====================================================================
+Unit                                 Cells
+===================================  =====================================================================
+tile clock tree and gates            the tile's ``clkbuf_*`` buffers and its 721 clock gates
+input and select registers           ``g_link[*].link_q``, ``sel_valid_q``, ``sel_port_q`` and the link
+                                     gates' enables
+crossbar                             ``xbar_q`` and ``xbar_valid_q`` of each row and the select logic
+                                     before them
+cell buffers                         the entry registers, ``write_pointer`` and the entry gates' enables
+output stage                         ``out_q``, ``read_pointer``, ``nibble_count``, ``active``, the read
+                                     multiplexer and the row gate's enable
+reset and shared control             ``rst_q``, the root gate's enable and logic shared by two units
+tile port, hold and repair buffers   cells that the layout flow added in the tile
+band clock trunk, trees and gates    ``clock_*`` and ``clkbuf_*`` buffers and the band's clock gates
+matcher                              ``u_matcher`` without its clock gates
+scheduler                            ``u_scheduler`` without its clock gates
+broadcast                            ``u_broadcast`` without its clock gates
+broadcast repeaters                  ``broadcast_repeater_*``
+APB block                            ``u_apb`` without its clock gates
+rest of the band                     port, hold, repair and slew buffers, the scan enable tree and the
+                                     reset synchronizer
+===================================  =====================================================================
+
+Figures
+~~~~~~~
+
+The figures below come from the power check (``make check-power``, seeds 1 to 3) on the routed netlists
+and parasitics of both levels that are recorded in the run record First pass to GDS and sign-off.
+The windows are given in simulated time from the start of each run.
+
+=========  ==============  ====  ================  ==========  =============  =====================
+Figure     Run             Seed  Window            Power       Of full load   Seeds 1 to 3
+=========  ==============  ====  ================  ==========  =============  =====================
+full load  ``workload``    1     331 to 18,123 ns  54.508 mW                  54.508 to 54.637 mW
+idle       ``idle``        1     220 to 4,668 ns   2.408 mW    4.4%           4.4%
+25% load   ``load25``      1     331 to 53,707 ns  19.338 mW   35.5%          35.5 to 35.9%
+=========  ==============  ====  ================  ==========  =============  =====================
+
+Power by unit, in mW, and toggle rates, seed 1:
+
+==================================  ==========  ======  ==========  ======  ==========  ======
+Unit                                Full load   Rate    Idle        Rate    25% load    Rate
+==================================  ==========  ======  ==========  ======  ==========  ======
+tile clock tree and gates           21.660      0.864   0.765       0.015   8.199       0.312
+input and select registers          2.505       0.139   0.012       0.000   1.393       0.033
+crossbar                            4.802       0.114   0.052       0.000   1.333       0.032
+cell buffers                        8.709       0.037   0.167       0.000   2.294       0.009
+output stage                        8.303       0.168   0.082       0.000   2.251       0.043
+reset and shared control            0.059       0.123   0.008       0.000   0.019       0.028
+tile port, hold and repair buffers  3.988       0.178   0.057       0.000   1.006       0.044
+band clock trunk, trees and gates   0.812       0.952   0.514       0.721   0.808       0.948
+matcher                             0.778       0.021   0.364       0.001   0.631       0.007
+scheduler                           0.714       0.142   0.078       0.000   0.611       0.079
+broadcast                           0.151       0.083   0.087       0.001   0.101       0.019
+broadcast repeaters                 0.246       0.080   0.046       0.000   0.088       0.018
+APB block                           0.076       0.001   0.077       0.001   0.076       0.001
+rest of the band                    1.704       0.093   0.101       0.001   0.528       0.026
+core                                54.508              2.408               19.338
+==================================  ==========  ======  ==========  ======  ==========  ======
+
+The tile units are the sums over the eight tiles. Power by kind, in mW, seed 1:
+
+=====================================  =========  ======  ========
+Kind                                   Full load  Idle    25% load
+=====================================  =========  ======  ========
+clock trees and gates, internal        11.379     0.401   4.414
+clock trees and gates, switching       10.600     0.306   4.055
+clock trees and gates, leakage         0.494      0.572   0.536
+registers and logic, internal          19.377     0.434   6.631
+registers and logic, switching         12.046     0.020   3.072
+registers and logic, leakage           0.612      0.675   0.630
+core                                   54.508     2.408   19.338
+=====================================  =========  ======  ========
+
+Leakage depends on the state in which each cell spends the window, so it differs slightly between the
+figures.
+
+What the figures leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Glitch power. The activity comes from a simulation without delays, so the glitches that unequal path
+  delays cause in the crossbar and the read multiplexers are not counted.
+- Fill, decap and tap cells, which the netlists do not contain, and their leakage.
+- The switching of the nets that the core's input ports drive, which belongs to the driving blocks.
+  Each input has a port buffer next to its pin, so these nets are short.
+- Scan shift, and any mode other than function.
+- The simulated ``clk`` period is 1.112 ns, because the simulator rounds the half period to its 1 ps
+  precision. The recorded activity per second is therefore 0.1% below that at 900 MHz.
 
 Power grid and static drop
 --------------------------

@@ -14,6 +14,7 @@ module xbar_tb;
 
   real period_ns = 1.111;
   string test_name = "workload";
+  int window_cycles = 0;
 
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
@@ -218,6 +219,8 @@ module xbar_tb;
   endtask
 
   task automatic measure_window(int length);
+    if (window_cycles > 0)
+      length = window_cycles;
     bench.open_window();
     bench.window_end = bench.model.cycle + length;
     cycles(length);
@@ -828,6 +831,7 @@ module xbar_tb;
     bench.trace = $test$plusargs("trace");
     void'($value$plusargs("trace_output=%d", bench.trace_output));
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("window_cycles=%d", window_cycles));
     void'($value$plusargs("period_ns=%f", period_ns));
     case (test_name)
       "workload": test_workload();
