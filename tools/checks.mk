@@ -184,51 +184,76 @@ check-timing-bad: $(CHECK_STAGES)
 	@grep -q '^FLAT TIMING FAIL .*setup WNS -' $(TIMING_DIR)/period_cut_verdict.txt
 
 # power at the slow corner from the activity of the bench's runs on the netlists, each over the window
-# that the run measures
+# that the run measures, once for each seed
 POWER_DIR := $(CHECKS_DIR)/power
 POWER_RUNS := workload idle load25
+POWER_SEEDS ?= 1 2 3
+POWER_FIRST_SEED = $(firstword $(POWER_SEEDS))
 POWER_FILES = $(CELL_MODELS) rtl/xbar_pkg.sv $(CHECK_NETLISTS) $(SIM_BENCH)
+POWER_SIMULATIONS = $(foreach run,$(POWER_RUNS),$(addprefix $(run)_,$(POWER_SEEDS)))
+POWER_SECONDS ?= 900
+
+# Window lengths in clk cycles, which replace the bench's own. The 25% load run draws its cells at
+# random and needs the longest window to hold its ratio within half a point from seed to seed. Every
+# run must end before the bench's watchdog at 100 us.
+POWER_WINDOW.workload ?= 16000
+POWER_WINDOW.load25 ?= 48000
+POWER_WINDOW.idle ?= 4000
+
+# simulation RUN_SEED, the bench's run RUN with that seed
+power_run = $(firstword $(subst _, ,$(1)))
+power_sim = poppy sim --seed $(lastword $(subst _, ,$(1))) --threads $(CHECK_THREADS) \
+  --build-threads $(CHECK_THREADS) --timescale 1ns/1ps -f $(POWER_DIR)/$(1).f --top xbar_tb -nospecify \
+  +test=$(call power_run,$(1)) +window_cycles=$(POWER_WINDOW.$(call power_run,$(1))) +period_ns=$(SIM_PERIOD)
 
 # The bench prints its window once it has run, so a first run finds the window and a second one
 # records the activity from its start and stops at its end.
+$(POWER_DIR)/%.activity check-power check-power-bad: CHECK_SECONDS = $(POWER_SECONDS)
 $(POWER_DIR)/%.activity: $(CELL_MODELS) $(CHECK_STAGES) FORCE
 	@mkdir -p $(@D)
 	@rm -f $(@D)/$*.saif $(@D)/$*_pins.saif
 	@printf '%s\n' $(POWER_FILES) > $(@D)/$*.f
-	@$(call logged,$(POPPY_SIM) -f $(@D)/$*.f --top xbar_tb -nospecify +test=$* +period_ns=$(SIM_PERIOD),$(@D)/$*_full.log)
+	@$(call logged,$(call power_sim,$*),$(@D)/$*_full.log)
 	@from=$$(awk '$$1 == "FIGURE" && $$2 == "window_from_ns" { print $$3 * 1000 }' $(@D)/$*_full.log); \
 	to=$$(awk '$$1 == "FIGURE" && $$2 == "window_to_ns" { print $$3 * 1000 }' $(@D)/$*_full.log); \
-	$(call logged,$(POPPY_SIM) -f $(@D)/$*.f --top xbar_tb -nospecify --activity $(@D)/$*.saif \
-	  --activity-scope xbar_tb.dut --activity-from $$from -timeout $$to +test=$* +period_ns=$(SIM_PERIOD),$(@D)/$*_window.log)
+	$(call logged,$(call power_sim,$*) --activity $(@D)/$*.saif --activity-scope xbar_tb.dut \
+	  --activity-from $$from -timeout $$to,$(@D)/$*_window.log)
 	@$(call logged,$(PYTHON) scripts/saif_pins.py --saif $(@D)/$*.saif --out $(@D)/$*_pins.saif \
 	  --scope xbar_tb/dut --top xbar_core $(CHECK_NETLISTS),$(@D)/$*_pins.log)
 	@touch $@
 
 # $(1) activity of a run, $(2) name of the power session
 define power_session
-rm -f $(POWER_DIR)/$(2).txt; \
+rm -f $(POWER_DIR)/$(2).txt $(POWER_DIR)/$(2)_instances.txt $(POWER_DIR)/$(2)_report.json; \
 $(call logged,env THREADS=$(CHECK_THREADS) LIBS='$(LIBS.ss)' NETLISTS='$(CHECK_NETLISTS)' TOP=xbar_core \
   BLOCK=xbar_tile BLOCK_COUNT=8 SDC=$(SDC_FUNC.core) SPEF_TOP=$$spef_top SPEF_BLOCK=$$spef_block \
   ACTIVITY=$(POWER_DIR)/$(1)_pins.saif SCOPE=xbar_tb/dut RUN=$(2) RESULT=$(POWER_DIR)/$(2).txt \
-  REPORT=$(POWER_DIR)/$(2)_report.txt $(CHECK_LAYPNR) scripts/power.tcl,$(POWER_DIR)/$(2)_power.log)
+  INSTANCES=$(POWER_DIR)/$(2)_instances.txt REPORT=$(POWER_DIR)/$(2)_report.json \
+  $(CHECK_LAYPNR) scripts/power.tcl,$(POWER_DIR)/$(2)_power.log)
 endef
 
-check-power: $(addprefix $(POWER_DIR)/,$(addsuffix .activity,$(POWER_RUNS)))
+# units of the tile's cells follow the registers that they feed
+POWER_UNITS = --block-netlist $(CHECK_INPUTS)/tile/netlist.v --block-module xbar_tile --cell-models $(CELL_MODELS) \
+  --period-ns $(SIM_PERIOD)
+
+check-power: $(addprefix $(POWER_DIR)/,$(addsuffix .activity,$(POWER_SIMULATIONS)))
 	@echo "[checks] power"
 	@$(check_parasitics); \
-	$(foreach run,$(POWER_RUNS),$(call power_session,$(run),$(run));) \
-	$(PYTHON) scripts/check_power.py --label top-with-tiles --full $(POWER_DIR):workload:workload \
-	  --idle $(POWER_DIR):idle:idle --load25 $(POWER_DIR):load25:load25
+	$(foreach simulation,$(POWER_SIMULATIONS),$(call power_session,$(simulation),$(simulation));) \
+	$(PYTHON) scripts/check_power.py --label top-with-tiles --min-seeds 3 $(POWER_UNITS) \
+	  --summary $(POWER_DIR)/summary.rst $(foreach seed,$(POWER_SEEDS),--full $(POWER_DIR):workload_$(seed):workload_$(seed) \
+	  --idle $(POWER_DIR):idle_$(seed):idle_$(seed) --load25 $(POWER_DIR):load25_$(seed):load25_$(seed))
 
 # the idle run's activity given as the full-load one must fail the ratios
-check-power-bad: $(POWER_DIR)/idle.activity $(POWER_DIR)/load25.activity
+check-power-bad: $(POWER_DIR)/idle_$(POWER_FIRST_SEED).activity $(POWER_DIR)/load25_$(POWER_FIRST_SEED).activity
 	@echo "[checks] power, idle activity as full load"
 	@$(check_parasitics); \
-	$(call power_session,idle,idle_as_full); \
-	$(call power_session,idle,idle); \
-	$(call power_session,load25,load25); \
-	$(PYTHON) scripts/check_power.py --label idle-as-full --full $(POWER_DIR):idle:idle_as_full \
-	  --idle $(POWER_DIR):idle:idle --load25 $(POWER_DIR):load25:load25 > $(POWER_DIR)/bad_verdict.txt || true
+	$(call power_session,idle_$(POWER_FIRST_SEED),idle_$(POWER_FIRST_SEED)); \
+	$(call power_session,load25_$(POWER_FIRST_SEED),load25_$(POWER_FIRST_SEED)); \
+	$(PYTHON) scripts/check_power.py --label idle-as-full $(POWER_UNITS) \
+	  --full $(POWER_DIR):idle_$(POWER_FIRST_SEED):idle_$(POWER_FIRST_SEED) \
+	  --idle $(POWER_DIR):idle_$(POWER_FIRST_SEED):idle_$(POWER_FIRST_SEED) \
+	  --load25 $(POWER_DIR):load25_$(POWER_FIRST_SEED):load25_$(POWER_FIRST_SEED) > $(POWER_DIR)/bad_verdict.txt || true
 	@cat $(POWER_DIR)/bad_verdict.txt
 	@grep -q '^POWER FAIL .*idle is .* of full load' $(POWER_DIR)/bad_verdict.txt
 
