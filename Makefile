@@ -2,6 +2,8 @@ BUILD ?= build
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
+# extra options of the whole sign-off runs, such as --record or --release
+SIGNOFF_FLAGS ?=
 
 # the flow scripts' kit views
 FLOW_HOME ?= /opt/orfs/flow
@@ -57,8 +59,8 @@ floorplan-check-bad: $(BUILD)/tile/floorplan.odb
 # every level from a clean checkout to GDS, the tile before the top, then the own checks
 signoff: all
 	@status=0; \
-	$(SIGNOFF) run signoff/xbar_tile.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/xbar_core.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/xbar_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/xbar_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

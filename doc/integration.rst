@@ -4,15 +4,15 @@ Pakokku-XBAR integration notes
 Pakokku-XBAR is delivered as one hard block, ``xbar_core``, with its GDS, LEF, Liberty, netlist, SPEF and
 SDC. The chip places four of them, one per fabric plane, each between the ingress blocks of its plane to
 the west and the egress blocks to the east. The ports and registers are specified in the interface
-specification. This document states what the blocks around the core must do, and how its clocks,
-resets, supplies and scan chains are connected.
+specification. This document states what the blocks around the core must do, how its clocks, resets,
+supplies and scan chains are connected, and what its hand-off views hold.
 
 The die is a tall column with the eight tiles above and below a band at mid-height. ``ig_data`` of slice
 ``k`` enters on the west edge beside tile ``k`` and ``eg_data`` of slice ``k`` leaves on the east edge
 beside the same tile. The request, grant and frame pins and ``clk`` are on the band's west edge. The
 egress control, ``eg_credit``, ``core_ready``, the resets, the APB port, ``apb_clk`` and the scan ports
 are on the band's east edge. The block's supply uses M8 and M9 over its whole area, so chip wires pass
-around it.
+around it. `Placement and pins`_ gives the places and layers.
 
 Ingress contract
 ----------------
@@ -91,7 +91,10 @@ Reset sequencing
 
 ``rst_n`` resets the core and ``apb_rst_n`` the APB block. Both are active low and asynchronous, and
 pass a two-flop synchronizer inside the block. Each must be held low for at least 60 ns with both clocks
-running, and they may be asserted and released in any order, alone or together.
+running, and they may be asserted and released in any order, alone or together. The 60 ns are 54
+periods of ``clk`` and 6 of ``apb_clk`` in function. The specification (section Resets) derives them
+from the longest chain of synchronizers that a reset must clear, 44.4 ns for ``rst_n`` and 55.6 ns for
+``apb_rst_n``.
 
 At power-up both resets are held low until both clocks run. ``core_ready`` rises no later than 6
 ``apb_clk`` periods after the later of the two releases, once the core has the configuration. Enable
@@ -104,6 +107,13 @@ The ingress and egress blocks start on ``core_ready``. The egress announces its 
 cycle with ``core_ready`` high. The ingress sees the first ``ig_frame`` one cycle after ``core_ready``
 rises.
 
+Both reset pins may change at any time, since each reaches only the first stage of its synchronizer. The
+block's constraints bound the path from ``rst_n`` to that stage to one ``clk`` period and the path from
+``apb_rst_n`` to one ``apb_clk`` period, and give neither a hold requirement. The chip must time the
+wires to both pins the same way. The Liberty views cannot hold such an exception and show both pins
+with ordinary setup and hold arcs, which the chip's constraints must override (see `Limits of the
+views`_).
+
 Clock hook-up
 -------------
 
@@ -111,10 +121,10 @@ Clock hook-up
 runs at 900 MHz and ``apb_clk`` at 100 MHz, with no phase relation between them and a duty cycle of 50%,
 which the constraints of the block assume. In scan shift both run at 100 MHz.
 
-The port budgets count from the mean clock arrival at the block's port registers, as the block's Liberty
-view gives it. The chip's tree must present that arrival to the
-ingress and egress registers within its own skew budget, because the outside share of each budget
-assumes it.
+The port budgets below are given outside the block and count from the mean clock arrival at the band's
+registers, as the block's sign-off measures it. The chip's tree must clock the ingress and egress
+registers at the block's ``clk`` pin arrival plus the insertion delay of the block's port registers that
+face them, within its own skew budget, because the outside share of each budget assumes it.
 
 ===================================================  =========  ==============================
 Ports                                                Kind       Outside the block
@@ -127,33 +137,306 @@ Ports                                                Kind       Outside the bloc
 ``apb_*``                                            both       at most 5 ns of ``apb_clk``
 ===================================================  =========  ==============================
 
-Every port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a load of 10 fF, so a neighbour that drives
-harder or loads more must be timed again.
+The block's sign-off times every port with a ``BUFx2_ASAP7_75t_L`` driver and a load of 10 fF. The
+Liberty views hold their arcs as tables over the input slew and the output load, so the chip times its
+own drivers and loads against them.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The insertion delay runs from an edge at the clock pin to the registers, midway between the early and
+the late arrival with the block's 5% derates. The table is printed by ``make compare-views`` from the
+routed netlists and SPEF of both levels, timed flat with an ideal edge at each clock pin. The port
+registers of the band capture from a data input or launch to a data output, and those of the tiles are
+the link input registers (``ig_data``) and the row output registers (``eg_data``). The figures below are
+those of the routed layouts of the recorded sign-off (run records, First pass to GDS and sign-off), and
+are to be taken again from the same command whenever the top's clock trunk changes.
+
+=======  =====================  ======  ======  ========  =====  ======
+Clock    Registers              Corner  Count   Earliest  Mean   Latest
+=======  =====================  ======  ======  ========  =====  ======
+clk      band, port registers   SS      794     453.1     462.7  485.0
+clk      band, port registers   TT      794     337.7     344.1  360.1
+clk      band, port registers   FF      794     269.6     274.8  286.5
+clk      tiles, port registers  SS      2,304   384.0     399.6  415.0
+clk      tiles, port registers  TT      2,304   289.9     303.3  317.5
+clk      tiles, port registers  FF      2,304   235.5     248.9  263.6
+clk      band, all              SS      3,134   452.0     461.3  485.0
+clk      band, all              TT      3,134   336.6     343.1  360.1
+clk      band, all              FF      3,134   268.8     273.8  286.5
+clk      tiles, all             SS      51,080  383.2     404.1  419.9
+clk      tiles, all             TT      51,080  289.9     306.7  320.7
+clk      tiles, all             FF      51,080  235.5     252.0  265.2
+clk      all                    SS      54,214  383.2     407.5  485.0
+clk      all                    TT      54,214  289.9     308.8  360.1
+clk      all                    FF      54,214  235.5     253.3  286.5
+apb_clk  all                    SS      239     74.7      76.3   78.5
+apb_clk  all                    TT      239     55.9      57.4   59.6
+apb_clk  all                    FF      239     45.2      46.9   49.2
+=======  =====================  ======  ======  ========  =====  ======
+
+Times are in ps. The chip balances its tree against the mean of the port registers that face each
+neighbour: the band's for ``ig_req``, the grants, ``ig_frame``, ``eg_valid``, ``eg_first``,
+``eg_credit`` and ``core_ready``, and the tiles' for ``ig_data`` and ``eg_data``. In these layouts the two
+means are 63.1 ps apart at SS and 25.9 ps at FF, which `Open weaknesses`_ lists. The Liberty views carry
+the spread of the insertion as the clock tree arcs of ``clk`` and ``apb_clk``, over the slew at the pin,
+for a tree builder that balances against macro pins.
+
+Placement and pins
+------------------
+
+The block is 127.44 um wide and 590.76 um tall and is placed unmirrored (N). A mirrored block would put
+the ingress pins on the east edge. The eight tiles lie in one column between port strips of 5.4 um on
+each side, with the band at mid-height:
+
+========  ===================  ========  ===================
+Tile      From y to y, um      Tile      From y to y, um
+========  ===================  ========  ===================
+0         0.31 to 58.63        4         332.64 to 390.96
+1         66.70 to 125.02      5         399.07 to 457.39
+2         133.13 to 191.45     6         465.50 to 523.82
+3         199.56 to 257.88     7         531.94 to 590.26
+band      257.88 to 332.64
+========  ===================  ========  ===================
+
+Every signal pin is a rectangle of 0.3 um by 0.024 um on M4, centred on the west edge (x = 0) or the east
+edge (x = 127.44 um). The north and south edges have no pins.
+
+=====================================================  =====  =====  =========================  ========
+Pins                                                   Edge   Count  y, um                      Pitch
+=====================================================  =====  =====  =========================  ========
+``ig_data``, slice ``k`` level with tile ``k``'s pins  west   1,536  2.22 to 588.35             0.192 um
+``ig_req``, ``ig_grant_valid``, ``ig_grant_port``,     west   722    260.65 to 329.87           0.096 um
+``ig_frame``, ``clk`` (295.31)
+``eg_data``, slice ``k`` level with tile ``k``'s pins  east   768    3.18 to 587.39             0.192 um
+``scan_en``, ``scan_in``, ``scan_out``                 east   73     261.28 to 282.01           0.288 um
+``eg_valid``, ``eg_first``, ``eg_credit``,             east   74     282.30 to 303.32           0.288 um
+``core_ready``, ``rst_n``
+``apb_clk``, ``apb_rst_n`` and the APB port            east   90     303.61 to 329.24           0.288 um
+=====================================================  =====  =====  =========================  ========
+
+Within a slice the eight bits of each link lie together, link 0 nearest the band. In the band the
+request bitmap of each link lies beside its grant, link 0 at the south. On the east edge each output
+link's ``eg_valid``, ``eg_first`` and ``eg_credit`` lie together, 0.864 um from the next link's.
+
+The LEF obstructs M1 to M9 and the threshold layers over the whole block, so the chip routes around it.
+The pins sit on the edge, half of each outside the outline (see `Open weaknesses`_), so the chip must
+keep its own shapes at least 0.15 um plus the M4 spacing away from the west and east edges. The LEF has
+no antenna figures.
 
 Power hook-up
 -------------
 
 The block is fed by bumps on a 50 um pitch over its whole area, VDD and VSS alternating in both
-directions. The bumps land on the block's M9 straps, which are its supply pins in the LEF, and M9 and M8
-carry the current down to M7 and the tiles. The chip's bump array must line up with those pins. The
-static drop limit of 3% of the supply counts from the bumps, so the package and the bumps themselves are
-outside it. The block is signed off at SS, 0.63 V and 100 C.
+directions. The block holds 36 bump sites in 3 columns and 12 rows, centred on the die:
+
+==============  ===============================================
+Bump sites      Place, from the block's south-west corner
+==============  ===============================================
+columns         x = 13.72, 63.72 and 113.72 um
+rows            y = 20.38 um and every 50 um to 570.38 um
+nets            VDD at the south-west site, then alternating along every row and column (18 VDD,
+                18 VSS)
+pad             16 um square, centred on the site
+==============  ===============================================
+
+The supply pins in the LEF are the pieces of the block's M9 straps under each pad, 54 rectangles of
+1.6 um by 16 um for each net, and the block has no supply pin at its edge. M9 and M8 form a mesh of
+1.6 um straps, one VDD and VSS pair every 5.4 um, which carries the current down to M7 and the tiles.
+
+The chip's bump array must put a bump of the right net on each of the 36 sites, so the block must be
+placed with its south-west corner 13.72 um west and 20.38 um south of a VDD bump of the chip. The chip's
+own M8 and M9 grid must stop outside the block, which owns both layers over its area, and the chip
+connects to the block only through the bumps. The static drop limit of 3% of the supply counts from
+the bumps, so the package and the bumps themselves are outside it. The top level's share is 1.8% at
+full load, and its sign-off measured 0.65% with the 54 pin shapes of each net as the sources, so a
+missing or moved bump is not covered. At the full-load power of 54.50 mW (the own power check in the run
+records, First pass to GDS and sign-off) the block draws 86.5 mA at 0.63 V, about 4.8 mA for each VDD
+bump and 6.0 mA at 1.25 times full load. The block is signed off at SS, 0.63 V and 100 C.
 
 Scan hook-up
 ------------
 
-The block has 36 chains, each with its own ``scan_in`` and ``scan_out`` bit on the band's east edge:
-32 in the tiles (1,596 or 1,597 flip-flops each), 3 in the band on ``clk`` (1,045, 1,045 and 1,044) and
-one in the band on ``apb_clk`` (239). ``scan_en`` selects shift and opens every clock gate through its
-test enable. Shift runs at 100 MHz on both clocks, and ``scan_en`` must be low in function. Every scan
-flip-flop shifts from its inverted output, so a bit changes polarity at each register of a chain and at
-each inverter between two of them. The chain order and the inversions along each chain follow from the
-netlist, and the scan stitching of each level reports them.
+The block has 36 chains, each with its own ``scan_in`` and ``scan_out`` bit on the band's east edge.
+Every chain stays within one clock domain.
+
+=====================  ===========  ==============================  ================================
+Ports                  Clock        Registers per chain             Inversions per chain
+=====================  ===========  ==============================  ================================
+``[4k+3:4k]``, tile    ``clk``      1,596, 1,596, 1,596 and 1,597   1,596, 1,596, 1,610 and 1,597
+``k`` = 0 to 7
+``[34:32]``, band      ``clk``      1,045, 1,045 and 1,044          equal to the registers
+``[35]``, band         ``apb_clk``  239                             239
+=====================  ===========  ==============================  ================================
+
+``scan_en`` selects shift and opens every clock gate through its test enable, and must be low in
+function. Every scan flip-flop shifts from its inverted output, so a bit changes polarity at each
+register of a chain and at each inverter between two of them. A bit leaves a chain inverted where the
+chain's count of inversions is odd. The tile's stitching report lists the order of every tile chain
+register by register with the running count of inversions. The top's report gives each band chain's
+length, first and last register, and the order between them follows the netlist's scan connections.
+
+A load shifts all 36 chains at once, with both clocks at 100 MHz, and takes 1,597 shifts (about 16 us).
+The protocol is as follows:
+
+1. Set ``scan_en`` high.
+2. Shift the chains with ``clk`` and ``apb_clk`` at 100 MHz. The chains on the two clocks are
+   independent, so the clocks need no phase relation.
+3. Set ``scan_en`` low, give the capture edge, and set ``scan_en`` high again before the next shift.
+4. Unload while loading the next pattern.
+
+``scan_en`` reaches every scan flip-flop and clock gate through a tree of 340 buffers, so its arcs in the
+slow view need about 1.56 ns of setup and 0.29 ns of hold at the ``clk`` pin (1.33 ns and 0.18 ns at FF).
+It must therefore settle between the shift and capture edges at the shift period, and cannot change
+within one functional period of 1.111 ns. In shift the block's constraints leave 2 ns outside the block
+on every ``scan_in`` and ``scan_out`` port. A path between the two clocks is never captured
+deterministically, so a pattern generator must treat the crossings' first synchronizer stages as
+unknown when both clocks pulse in one capture.
+
+Hand-off views
+--------------
+
+``make`` builds both levels and copies each level's views into its hand-off folder,
+``build/core/handoff`` for the block and ``build/tile/handoff`` for the tile. The chip needs the block's
+views alone. The tile's views serve a flat analysis, in which the block's netlist and SPEF are read with
+the tile's netlist and SPEF once for each of the eight tile instances.
+
+=======================  =========================================  =========================================
+View                     Made by                                    Checked by
+=======================  =========================================  =========================================
+``xbar_core.gds``        the routed DEF streamed with the kit's     the sign-off's DRC and LVS
+                         cell layouts and the tile's GDS
+``xbar_core.lef``        the abstract of the routed database, in    ``make check-lef-core`` against the
+                         the slow corner's session                  routed DEF and the bump list
+``xbar_core_ss.lib``,    the timing model of the routed database    ``make compare-views`` against flat
+``xbar_core_ff.lib``     with extracted parasitics, one session     timing at SS and FF
+                         for each corner
+``xbar_core_tt.lib``     as the other two                           not compared
+``xbar_core.v``          the routed database, without fill and      the own scan shift, power and flat
+                         taps, tiles as ``xbar_tile`` instances     timing checks, with the tiles' netlists
+``xbar_core.spef``       extraction of the routed database with     the flat timing checks, which hold the
+                         the kit's one set of rules                 unannotated drivers under 1%
+``xbar_core.func.sdc``,  the block's constraints of each mode as    the slow session of the routed timing
+``xbar_core.shift.sdc``  applied to the routed layout               report that wrote them
+=======================  =========================================  =========================================
+
+``make check-lef-core`` compares the LEF with the routed DEF and the list of bump sites that the power
+grid stage writes. It requires the outline of the die, every pin with the shapes that the DEF gives it,
+signal pins on M1 to M7 only, M1 to M9 obstructed over the whole block, and supply pins on M9 alone,
+each under a pad of its net and a pin of each net under every pad. It fails as it should on a LEF
+without its ground pins (``make check-lef-core-bad``), and it fails on the present LEF (see `Open
+weaknesses`_).
+
+Each Liberty view is written in a session of its own, with the kit's libraries of one corner and the
+tiles' own views of the same corner. The constraints are the functional ones without the driving cells
+and without the case analysis on ``scan_en``, so that the model keeps the enable's arcs for shift. All
+other arcs of the slow view came out the same with ``scan_en`` free as with it held low. The tile's views
+are made the same way, with ``scan_en`` held low.
+
+Timing views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-views`` places the slow and the fast Liberty view in a shell netlist and times a few ports
+of every interface, and times the same ports flat, from the routed netlists and SPEF of both levels. Both
+sessions take the same bare constraints: every port against the clock at its own pin with no delay
+outside, a ``BUFx2_ASAP7_75t_L`` driver on every data input, 10 fF on every output, the setup and hold
+uncertainty and the 5% derates. A setup slack is then the time left to the outside, and a negative hold
+slack the least delay that the outside must add. The check fails where a port has no path in either
+view, or where a view differs from flat timing by more than the hold uncertainty of 8 ps. The table
+below is its output for the routed layouts of the recorded sign-off, in ps, with the view's slack less
+the flat slack in each column headed View:
+
+=========  ==================  ========  ====  =======  ====  ========  ====  =======  ====
+Interface  Port                Setup SS  View  Hold SS  View  Setup FF  View  Hold FF  View
+=========  ==================  ========  ====  =======  ====  ========  ====  =======  ====
+ingress    ig_req[0]           1305.3    -0.2  -349.6   +0.1  1238.8    -0.1  -233.8   +0.0
+ingress    ig_req[287]         1336.2    -0.2  -375.1   +0.1  1252.1    -0.2  -244.7   +0.1
+ingress    ig_req[575]         1335.1    -0.1  -375.0   +0.1  1251.2    -0.1  -245.6   +0.1
+ingress    ig_data[0]          1283.4    -0.1  -318.4   +0.1  1226.5    -0.1  -217.7   +0.0
+ingress    ig_data[792]        1266.9    -0.1  -306.2   +0.0  1226.0    -0.1  -222.1   +0.1
+ingress    ig_data[1535]       1265.7    -0.1  -300.7   +0.0  1218.5    +0.0  -210.7   +0.0
+ingress    ig_grant_valid[0]   360.7     -0.7  607.8    -0.4  682.5     -0.3  337.2    -0.2
+ingress    ig_grant_valid[23]  338.8     -0.6  628.5    -0.4  671.5     -0.3  347.3    -0.3
+ingress    ig_grant_port[0]    366.3     -0.7  605.3    -0.4  686.1     -0.3  334.5    -0.2
+ingress    ig_grant_port[119]  382.6     -0.6  591.8    -0.4  692.5     -0.4  328.9    -0.2
+ingress    ig_frame            387.3     -0.7  589.2    -0.4  696.6     -0.4  327.9    -0.2
+egress     eg_data[0]          395.8     -1.2  568.1    -0.3  696.5     -0.8  321.9    -0.1
+egress     eg_data[400]        383.5     -1.1  590.9    -0.6  686.4     -0.5  330.4    -0.2
+egress     eg_data[767]        424.2     -1.1  546.6    -0.5  711.7     -0.6  308.5    -0.3
+egress     eg_valid[0]         421.4     -0.6  558.6    -0.3  710.1     -0.3  314.1    -0.2
+egress     eg_first[23]        408.1     -0.7  564.3    -0.3  705.9     -0.3  316.8    -0.2
+egress     eg_credit[0]        1336.9    -0.2  -373.9   +0.2  1253.4    -0.1  -242.9   +0.1
+egress     eg_credit[23]       1339.8    -0.1  -375.5   +0.1  1253.5    -0.1  -242.4   +0.1
+egress     core_ready          290.3     -1.0  668.7    -0.2  628.6     -0.4  380.3    -0.1
+apb        apb_psel            9943.0    -0.1  -35.1    +0.1  9962.9    -0.1  -34.9    +0.1
+apb        apb_penable         9943.5    -0.1  -35.5    +0.1  9963.1    -0.1  -35.1    +0.1
+apb        apb_paddr[2]        9943.5    -0.1  -34.8    +0.1  9962.3    -0.1  -33.3    +0.1
+apb        apb_pwdata[0]       9939.7    -0.2  -38.1    +0.2  9962.3    -0.1  -35.2    +0.1
+apb        apb_prdata[0]       9711.1    -0.1  205.8    +0.0  9837.0    -0.1  103.6    +0.0
+apb        apb_pready          9707.9    -0.1  203.4    +0.0  9836.4    -0.1  103.0    +0.0
+scan       scan_en             -485.6    -0.2  -293.9   +0.2  -247.0    -0.1  -191.6   +0.1
+scan       scan_in[0]          968.8     -0.5  -42.7    +0.4  1070.2    -0.6  -78.4    +0.4
+scan       scan_in[31]         1013.7    -0.2  -75.5    +0.2  1066.4    -0.2  -73.1    +0.2
+scan       scan_in[32]         1332.7    -0.1  -372.5   +0.1  1248.5    -0.1  -241.2   +0.1
+scan       scan_in[35]         9921.0    -0.1  -15.6    +0.1  9952.9    -0.1  -24.4    +0.0
+scan       scan_out[0]         -44.8     -1.2  959.4    -0.5  485.4     -0.9  507.2    -0.3
+scan       scan_out[31]        -79.0     -0.9  988.7    -0.3  472.9     -0.9  518.2    -0.1
+scan       scan_out[32]        407.7     -0.8  577.2    -0.1  700.3     -0.4  323.4    -0.1
+scan       scan_out[35]        9688.2    -0.3  229.0    +0.0  9822.2    -0.2  117.5    +0.0
+=========  ==================  ========  ====  =======  ====  ========  ====  =======  ====
+
+The views agree with flat timing within 1.2 ps at every port compared. The scan ports are timed here
+against the functional period of 1.111 ns, which their shift budget does not use. The check fails as it
+should on a slow view from which the arcs of ``eg_credit[0]`` were deleted (``make compare-views-bad``).
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+- The setup and hold arcs of the Liberty views already hold the block's 5% derates. The clock-to-output
+  arcs do not, and the chip must apply its derates to the block's cell arcs as it does to its own cells.
+  A trial of the comparison without the derates in the shell read the outputs 12 to 54 ps early at SS.
+- The timing model leaves out every path exception with ``-to`` or ``-through``. The bounded delay and
+  the false hold paths of the two reset pins are therefore missing, and both pins show ordinary setup
+  and hold arcs. The exceptions between ``clk`` and ``apb_clk`` lie inside the block and need nothing
+  at the chip.
+- The views hold no power. The block's power at each load comes from its own runs (full load 54.50 mW,
+  idle 2.41 mW, 25% load 19.45 mW at SS in the run records, First pass to GDS and sign-off).
+- The SPEF and the views come from the kit's one set of extraction rules, which serves every corner.
+  There is no minimum or maximum RC corner, and the coupling capacitance counts as grounded, so no
+  crosstalk enters the timing.
+- The typical view is made as the other two and is not compared with flat timing.
+- The LEF has no antenna figures for its pins.
+- The clock tree arcs give the earliest and the latest arrival over the whole block, tiles included,
+  with the derates, and not the port registers' mean, which `Clock insertion`_ gives.
+
+Open weaknesses
+---------------
+
+====================================================  ====================================================
+Weakness                                              State
+====================================================  ====================================================
+The tiles' registers are clocked before the band's,   The flat timing check missed hold by 15.8 ps at FF
+by 63.1 ps at SS between the two kinds of port        on the band's input-port registers (run records,
+register (`Clock insertion`_).                        First pass to GDS and sign-off), and the item stands
+                                                      in the pending list. The fix belongs to the top's
+                                                      clock trunk, and the insertion table must then be
+                                                      taken again from ``make compare-views``.
+Every signal pin reaches 0.15 um beyond the west or   ``make check-lef-core`` fails on all 3,263 signal
+east edge, because the pins are placed centred on     pins. The pins must be placed inside the outline in
+the edge, and the LEF's obstructions follow them.     the top's floorplan, after which the views are
+                                                      written again. Until then the chip keeps 0.15 um
+                                                      clear of both edges.
+``scan_en`` needs about 1.56 ns of setup at SS.       Capture at the functional period needs ``scan_en``
+                                                      settled over a slow cycle, as `Scan hook-up`_
+                                                      states.
+The views hold no power and one RC corner.            As `Limits of the views`_ states.
+====================================================  ====================================================
 
 What the integrator must hold
 -----------------------------
 
-- Both resets low for at least 60 ns with both clocks running.
+- Both resets low for at least 60 ns with both clocks running, and each reset pin timed to one period of
+  its clock with no hold requirement.
 - Requests presented in the cycle of ``ig_frame``, each bit for a cell that no earlier grant covers.
 - One cell launched for each grant pulse, beat 0 four cycles after the pulse, beats in consecutive
   cycles.
@@ -161,6 +444,9 @@ What the integrator must hold
 - Credits returned only while ``core_ready`` is high, at most 31 slots per link, and at least
   ``ceil((20 + L) / 16)`` slots per link for line rate.
 - All slots announced again after ``core_ready`` rises.
-- The outside share of every port budget, with the block's mean clock arrival.
-- ``scan_en`` low in function, and every input driven.
-- The bump array aligned with the block's M9 supply pins.
+- The outside share of every port budget, with the neighbours' registers clocked at the ``clk`` pin's
+  arrival plus the mean insertion of the block's port registers that face them.
+- The block's views read one corner to a session, with the chip's derates applied to the block's arcs.
+- ``scan_en`` low in function and settled over a shift period, and every input driven.
+- The block placed unmirrored, with each of its 36 bump sites under a chip bump of the right net, no chip
+  metal on M8 or M9 over it, and 0.15 um kept clear of its west and east edges.
