@@ -18,8 +18,11 @@ include tools/reports.mk
 
 .PHONY: all check lock bench-check early-check flow-check gate-check-bad floorplan-check floorplan-check-bad signoff
 
-# both levels to GDS, with the hand-off views of each
-all: handoff-tile handoff-core
+# Both levels to GDS, with the hand-off views of each. The top is made by a second make, which reads
+# the tile's abstract once it exists instead of the placeholder views.
+all:
+	$(MAKE) --no-print-directory handoff-tile
+	$(MAKE) --no-print-directory handoff-core
 
 # the checks of every landing
 check: lock bench-check flow-check gate-check-bad early-check floorplan-check floorplan-check-bad
