@@ -75,8 +75,14 @@ RECORD_PICTURES := core-placement:core/pictures/core_placement.png:160 \
   tile-placement:tile/pictures/placement.png:700 tile-rows:tile/pictures/rows.png:700 \
   tile-layout:tile/pictures/layout.png:700
 
-record-pictures:
+# the routed top with its tiles' layout, drawn from the merged GDS
+$(BUILD)/core/pictures/core_gds.png: $(BUILD)/core/final.gds scripts/gds_picture.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $< --out $@ --width 300 --height 1400
+
+record-pictures: $(BUILD)/core/pictures/core_gds.png
 	@mkdir -p runs/pictures
+	cp $(BUILD)/core/pictures/core_gds.png runs/pictures/core-layout.png
 	@for entry in $(RECORD_PICTURES); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; source=$${rest%%:*}; width=$${rest##*:}; \
 	  convert $(BUILD)/$$source -resize $${width}x -colors 64 runs/pictures/$$name.png || exit 1; \
