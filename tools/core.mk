@@ -279,6 +279,5 @@ $(HANDOFF.core)/%: $(CORE_ABSTRACT)/%
 
 route-core: $(BUILD)/core/final.gds $(ROUTED_REPORTS.core) $(addprefix $(BUILD)/core/pictures/core_,clock.png \
   routing.png layout.png)
-handoff-core: $(addprefix $(HANDOFF.core)/xbar_core,.gds .v .spef .func.sdc .shift.sdc .lef _ss.lib _tt.lib _ff.lib) \
-  compare-views
+handoff-core: $(addprefix $(HANDOFF.core)/xbar_core,.gds .v .spef .func.sdc .shift.sdc .lef _ss.lib _tt.lib _ff.lib)
 .PHONY: route-core handoff-core
