@@ -149,36 +149,37 @@ the late arrival with the block's 5% derates. The table is printed by ``make com
 routed netlists and SPEF of both levels, timed flat with an ideal edge at each clock pin. The port
 registers of the band capture from a data input or launch to a data output, and those of the tiles are
 the link input registers (``ig_data``) and the row output registers (``eg_data``). The figures below are
-those of the routed layouts of the recorded sign-off (run records, First pass to GDS and sign-off), and
-are to be taken again from the same command whenever the top's clock trunk changes.
+those of the clean build at commit ``36a3dac`` (run records, Closure of flat timing and clock balance),
+and are to be taken again from the same command whenever the top's clock trunk changes.
 
 =======  =====================  ======  ======  ========  =====  ======
 Clock    Registers              Corner  Count   Earliest  Mean   Latest
 =======  =====================  ======  ======  ========  =====  ======
-clk      band, port registers   SS      794     453.1     462.7  485.0
-clk      band, port registers   TT      794     337.7     344.1  360.1
-clk      band, port registers   FF      794     269.6     274.8  286.5
-clk      tiles, port registers  SS      2,304   384.0     399.6  415.0
-clk      tiles, port registers  TT      2,304   289.9     303.3  317.5
-clk      tiles, port registers  FF      2,304   235.5     248.9  263.6
-clk      band, all              SS      3,134   452.0     461.3  485.0
-clk      band, all              TT      3,134   336.6     343.1  360.1
-clk      band, all              FF      3,134   268.8     273.8  286.5
-clk      tiles, all             SS      51,080  383.2     404.1  419.9
-clk      tiles, all             TT      51,080  289.9     306.7  320.7
-clk      tiles, all             FF      51,080  235.5     252.0  265.2
-clk      all                    SS      54,214  383.2     407.5  485.0
-clk      all                    TT      54,214  289.9     308.8  360.1
-clk      all                    FF      54,214  235.5     253.3  286.5
-apb_clk  all                    SS      239     74.7      76.3   78.5
-apb_clk  all                    TT      239     55.9      57.4   59.6
-apb_clk  all                    FF      239     45.2      46.9   49.2
+clk      band, port registers   SS      794     413.1     421.4  434.7
+clk      band, port registers   TT      794     312.1     318.7  327.8
+clk      band, port registers   FF      794     255.2     260.9  267.1
+clk      tiles, port registers  SS      2,304   405.7     415.5  425.0
+clk      tiles, port registers  TT      2,304   308.9     314.0  323.3
+clk      tiles, port registers  FF      2,304   249.2     256.4  267.3
+clk      band, all              SS      3,134   411.1     420.2  437.6
+clk      band, all              TT      3,134   309.8     318.0  330.3
+clk      band, all              FF      3,134   253.1     260.5  269.8
+clk      tiles, all             SS      51,080  404.9     420.1  430.0
+clk      tiles, all             TT      51,080  308.9     317.5  326.5
+clk      tiles, all             FF      51,080  249.2     259.5  268.9
+clk      all                    SS      54,214  404.9     420.1  437.6
+clk      all                    TT      54,214  308.9     317.5  330.3
+clk      all                    FF      54,214  249.2     259.5  269.8
+apb_clk  all                    SS      239     74.8      76.9   79.8
+apb_clk  all                    TT      239     56.1      57.9   60.3
+apb_clk  all                    FF      239     45.7      47.3   49.5
 =======  =====================  ======  ======  ========  =====  ======
 
 Times are in ps. The chip balances its tree against the mean of the port registers that face each
 neighbour: the band's for ``ig_req``, the grants, ``ig_frame``, ``eg_valid``, ``eg_first``,
 ``eg_credit`` and ``core_ready``, and the tiles' for ``ig_data`` and ``eg_data``. In these layouts the two
-means are 63.1 ps apart at SS and 25.9 ps at FF, which `Open weaknesses`_ lists. The Liberty views carry
+means are 5.9 ps apart at SS, 4.7 ps at TT and 4.5 ps at FF, and the means over all registers of the
+band and of the tiles lie within 0.7 ps of each other at every corner. The Liberty views carry
 the spread of the insertion as the clock tree arcs of ``clk`` and ``apb_clk``, over the slew at the pin,
 for a tree builder that balances against macro pins.
 
@@ -250,8 +251,8 @@ own M8 and M9 grid must stop outside the block, which owns both layers over its 
 connects to the block only through the bumps. The static drop limit of 3% of the supply counts from
 the bumps, so the package and the bumps themselves are outside it. The top level's share is 1.8% at
 full load, and its sign-off measured 0.65% with the 54 pin shapes of each net as the sources, so a
-missing or moved bump is not covered. At the full-load power of 54.50 mW (the own power check in the run
-records, First pass to GDS and sign-off) the block draws 86.5 mA at 0.63 V, about 4.8 mA for each VDD
+missing or moved bump is not covered. At the full-load power of 54.59 mW (the own power check in the run
+records, Closure of flat timing and clock balance) the block draws 86.6 mA at 0.63 V, about 4.8 mA for each VDD
 bump and 6.0 mA at 1.25 times full load. The block is signed off at SS, 0.63 V and 100 C.
 
 Scan hook-up
@@ -343,49 +344,50 @@ outside, a ``BUFx2_ASAP7_75t_L`` driver on every data input, 10 fF on every outp
 uncertainty and the 5% derates. A setup slack is then the time left to the outside, and a negative hold
 slack the least delay that the outside must add. The check fails where a port has no path in either
 view, or where a view differs from flat timing by more than the hold uncertainty of 8 ps. The table
-below is its output for the routed layouts of the recorded sign-off, in ps, with the view's slack less
+below is its output for the clean build at commit ``36a3dac``, in ps, with the view's slack less
 the flat slack in each column headed View:
 
-=========  ==================  ========  ====  =======  ====  ========  ====  =======  ====
-Interface  Port                Setup SS  View  Hold SS  View  Setup FF  View  Hold FF  View
-=========  ==================  ========  ====  =======  ====  ========  ====  =======  ====
-ingress    ig_req[0]           1305.3    -0.2  -349.6   +0.1  1238.8    -0.1  -233.8   +0.0
-ingress    ig_req[287]         1336.2    -0.2  -375.1   +0.1  1252.1    -0.2  -244.7   +0.1
-ingress    ig_req[575]         1335.1    -0.1  -375.0   +0.1  1251.2    -0.1  -245.6   +0.1
-ingress    ig_data[0]          1283.4    -0.1  -318.4   +0.1  1226.5    -0.1  -217.7   +0.0
-ingress    ig_data[792]        1266.9    -0.1  -306.2   +0.0  1226.0    -0.1  -222.1   +0.1
-ingress    ig_data[1535]       1265.7    -0.1  -300.7   +0.0  1218.5    +0.0  -210.7   +0.0
-ingress    ig_grant_valid[0]   360.7     -0.7  607.8    -0.4  682.5     -0.3  337.2    -0.2
-ingress    ig_grant_valid[23]  338.8     -0.6  628.5    -0.4  671.5     -0.3  347.3    -0.3
-ingress    ig_grant_port[0]    366.3     -0.7  605.3    -0.4  686.1     -0.3  334.5    -0.2
-ingress    ig_grant_port[119]  382.6     -0.6  591.8    -0.4  692.5     -0.4  328.9    -0.2
-ingress    ig_frame            387.3     -0.7  589.2    -0.4  696.6     -0.4  327.9    -0.2
-egress     eg_data[0]          395.8     -1.2  568.1    -0.3  696.5     -0.8  321.9    -0.1
-egress     eg_data[400]        383.5     -1.1  590.9    -0.6  686.4     -0.5  330.4    -0.2
-egress     eg_data[767]        424.2     -1.1  546.6    -0.5  711.7     -0.6  308.5    -0.3
-egress     eg_valid[0]         421.4     -0.6  558.6    -0.3  710.1     -0.3  314.1    -0.2
-egress     eg_first[23]        408.1     -0.7  564.3    -0.3  705.9     -0.3  316.8    -0.2
-egress     eg_credit[0]        1336.9    -0.2  -373.9   +0.2  1253.4    -0.1  -242.9   +0.1
-egress     eg_credit[23]       1339.8    -0.1  -375.5   +0.1  1253.5    -0.1  -242.4   +0.1
-egress     core_ready          290.3     -1.0  668.7    -0.2  628.6     -0.4  380.3    -0.1
-apb        apb_psel            9943.0    -0.1  -35.1    +0.1  9962.9    -0.1  -34.9    +0.1
-apb        apb_penable         9943.5    -0.1  -35.5    +0.1  9963.1    -0.1  -35.1    +0.1
-apb        apb_paddr[2]        9943.5    -0.1  -34.8    +0.1  9962.3    -0.1  -33.3    +0.1
-apb        apb_pwdata[0]       9939.7    -0.2  -38.1    +0.2  9962.3    -0.1  -35.2    +0.1
-apb        apb_prdata[0]       9711.1    -0.1  205.8    +0.0  9837.0    -0.1  103.6    +0.0
-apb        apb_pready          9707.9    -0.1  203.4    +0.0  9836.4    -0.1  103.0    +0.0
-scan       scan_en             -485.6    -0.2  -293.9   +0.2  -247.0    -0.1  -191.6   +0.1
-scan       scan_in[0]          968.8     -0.5  -42.7    +0.4  1070.2    -0.6  -78.4    +0.4
-scan       scan_in[31]         1013.7    -0.2  -75.5    +0.2  1066.4    -0.2  -73.1    +0.2
-scan       scan_in[32]         1332.7    -0.1  -372.5   +0.1  1248.5    -0.1  -241.2   +0.1
-scan       scan_in[35]         9921.0    -0.1  -15.6    +0.1  9952.9    -0.1  -24.4    +0.0
-scan       scan_out[0]         -44.8     -1.2  959.4    -0.5  485.4     -0.9  507.2    -0.3
-scan       scan_out[31]        -79.0     -0.9  988.7    -0.3  472.9     -0.9  518.2    -0.1
-scan       scan_out[32]        407.7     -0.8  577.2    -0.1  700.3     -0.4  323.4    -0.1
-scan       scan_out[35]        9688.2    -0.3  229.0    +0.0  9822.2    -0.2  117.5    +0.0
-=========  ==================  ========  ====  =======  ====  ========  ====  =======  ====
+=========  ==================  ========  ====  =======  =====  ========  ====  =======  =====
+Interface  Port                Setup SS  View  Hold SS  View   Setup FF  View  Hold FF  View
+=========  ==================  ========  ====  =======  =====  ========  ====  =======  =====
+ingress    ig_req[0]           1291.2    -0.4  -326.8   +0.3   1236.4    -0.3  -226.3   +0.3
+ingress    ig_req[287]         1292.7    -0.1  -326.3   +0.1   1237.4    -0.1  -228.6   +0.1
+ingress    ig_req[575]         1268.6    -0.1  -314.7   +0.1   1233.0    -0.1  -221.5   +0.1
+ingress    ig_data[0]          1296.6    -0.1  -332.9   +0.0   1232.5    -0.1  -223.8   +0.0
+ingress    ig_data[792]        1271.7    -0.1  -311.3   +0.1   1229.1    +0.0  -225.2   +0.0
+ingress    ig_data[1535]       1292.0    -0.2  -329.4   +0.0   1231.9    -0.1  -224.8   +0.0
+ingress    ig_grant_valid[0]   416.7     -0.7  561.3    -0.3   701.5     -0.3  320.1    -0.2
+ingress    ig_grant_valid[23]  408.1     -0.7  562.4    -0.4   698.6     -0.4  321.6    -0.2
+ingress    ig_grant_port[0]    432.2     -0.6  544.4    -0.4   708.8     -0.3  313.8    -0.1
+ingress    ig_grant_port[119]  406.2     -0.7  565.6    -0.4   696.2     -0.4  324.8    -0.2
+ingress    ig_frame            433.9     -0.7  550.6    -0.3   715.3     -0.4  312.0    -0.2
+egress     eg_data[0]          381.5     -1.3  581.0    -0.2   690.4     -0.7  327.7    -0.1
+egress     eg_data[400]        371.0     -1.1  602.6    -0.5   684.0     -0.5  333.3    -0.2
+egress     eg_data[767]        395.7     -1.2  572.7    -0.5   697.7     -0.6  321.7    -0.3
+egress     eg_valid[0]         454.9     -0.6  531.1    -0.3   722.8     -0.4  304.2    -0.2
+egress     eg_first[23]        442.9     -0.7  543.4    -0.3   717.7     -0.3  308.8    -0.2
+egress     eg_credit[0]        1298.9    -0.2  -328.9   +0.1   1239.1    -0.1  -225.6   +0.1
+egress     eg_credit[23]       1302.4    -0.1  -337.3   +0.1   1242.2    -0.1  -228.3   +0.1
+egress     core_ready          328.7     -0.6  633.6    +0.0   659.1     -0.3  355.6    +0.0
+apb        apb_psel            9942.7    -0.1  -33.8    +0.0   9962.4    -0.1  -32.2    +0.0
+apb        apb_penable         9943.4    -0.1  -34.3    +0.0   9962.7    -0.1  -32.4    +0.0
+apb        apb_paddr[2]        9941.6    -0.1  -32.8    +0.1   9961.6    -0.1  -31.2    +0.0
+apb        apb_pwdata[0]       9933.5    -0.3  -33.4    +0.3   9959.9    -0.3  -33.0    +0.2
+apb        apb_prdata[0]       9711.0    -0.1  205.5    +0.0   9837.0    -0.1  103.5    +0.0
+apb        apb_pready          9703.6    +0.0  207.5    +0.0   9833.7    -0.1  105.5    +0.0
+scan       scan_en             -468.3    -0.1  -233.8   +40.2  -230.5    -0.1  -175.8   +14.6
+scan       scan_in[0]          994.0     -1.2  -62.2    +1.0   1082.1    -1.1  -89.8    +0.9
+scan       scan_in[31]         949.5     -1.3  -23.9    +1.2   1053.1    -1.2  -64.0    +1.1
+scan       scan_in[32]         1291.5    -0.1  -322.2   +0.1   1236.5    +0.0  -225.5   +0.1
+scan       scan_in[35]         9923.3    -0.1  -25.1    +0.1   9954.5    -0.1  -26.6    +0.1
+scan       scan_out[0]         -7.9      -1.4  941.0    -0.4   493.1     -0.6  501.4    -0.2
+scan       scan_out[31]        -28.2     -1.3  956.8    -0.2   496.2     -0.6  500.1    -0.2
+scan       scan_out[32]        482.2     -0.8  515.1    -0.1   731.7     -0.4  298.4    -0.1
+scan       scan_out[35]        9734.7    -0.1  192.9    -0.1   9842.0    -0.2  101.5    -0.1
+=========  ==================  ========  ====  =======  =====  ========  ====  =======  =====
 
-The views agree with flat timing within 1.2 ps at every port compared. The scan ports are timed here
+The views agree with flat timing within 1.4 ps at every port compared but ``scan_en``, where the
+view's hold is 40.2 ps better at SS and 14.6 ps at FF, so the check fails (`Open weaknesses`_). The scan ports are timed here
 against the functional period of 1.111 ns, which their shift budget does not use. The check fails as it
 should on a slow view from which the arcs of ``eg_credit[0]`` were deleted (``make compare-views-bad``).
 
@@ -399,8 +401,8 @@ Limits of the views
   the false hold paths of the two reset pins are therefore missing, and both pins show ordinary setup
   and hold arcs. The exceptions between ``clk`` and ``apb_clk`` lie inside the block and need nothing
   at the chip.
-- The views hold no power. The block's power at each load comes from its own runs (full load 54.50 mW,
-  idle 2.41 mW, 25% load 19.45 mW at SS in the run records, First pass to GDS and sign-off).
+- The views hold no power. The block's power at each load comes from its own runs (full load 54.59 mW,
+  idle 2.43 mW, 25% load 19.39 mW at SS in the run records, Closure of flat timing and clock balance).
 - The SPEF and the views come from the kit's one set of extraction rules, which serves every corner.
   There is no minimum or maximum RC corner, and the coupling capacitance counts as grounded, so no
   crosstalk enters the timing.
@@ -415,17 +417,11 @@ Open weaknesses
 ====================================================  ====================================================
 Weakness                                              State
 ====================================================  ====================================================
-The tiles' registers are clocked before the band's,   The flat timing check missed hold by 15.8 ps at FF
-by 63.1 ps at SS between the two kinds of port        on the band's input-port registers (run records,
-register (`Clock insertion`_).                        First pass to GDS and sign-off), and the item stands
-                                                      in the pending list. The fix belongs to the top's
-                                                      clock trunk, and the insertion table must then be
-                                                      taken again from ``make compare-views``.
-Every signal pin reaches 0.15 um beyond the west or   ``make check-lef-core`` fails on all 3,263 signal
-east edge, because the pins are placed centred on     pins. The pins must be placed inside the outline in
-the edge, and the LEF's obstructions follow them.     the top's floorplan, after which the views are
-                                                      written again. Until then the chip keeps 0.15 um
-                                                      clear of both edges.
+The top's view reads hold at ``scan_en`` 40.2 ps      ``make compare-views`` fails on ``scan_en`` alone,
+better at SS and 14.6 ps at FF than flat timing.      and the item stands in the pending list. The
+                                                      tiles' views are written with ``scan_en`` held
+                                                      low, as both modes hold it, so they carry no arcs
+                                                      from it. ``scan_en`` is static in both modes.
 ``scan_en`` needs about 1.56 ns of setup at SS.       Capture at the functional period needs ``scan_en``
                                                       settled over a slow cycle, as `Scan hook-up`_
                                                       states.
@@ -448,5 +444,5 @@ What the integrator must hold
   arrival plus the mean insertion of the block's port registers that face them.
 - The block's views read one corner to a session, with the chip's derates applied to the block's arcs.
 - ``scan_en`` low in function and settled over a shift period, and every input driven.
-- The block placed unmirrored, with each of its 36 bump sites under a chip bump of the right net, no chip
-  metal on M8 or M9 over it, and 0.15 um kept clear of its west and east edges.
+- The block placed unmirrored, with each of its 36 bump sites under a chip bump of the right net, and no chip
+  metal on M8 or M9 over it.

@@ -34,7 +34,7 @@ tile    ``xbar_tile``   8, ``u_tile[0..7].u_slice``, hardened   M1 to M6        
 An instance count is the number of placed standard cells without fill, decap and taps. The top's count
 includes its port buffers, the broadcast repeaters, the clock trunk, the scan enable tree and the hold and
 repair buffers of its layout. Tile ``k`` switches bits ``[8k+7:8k]`` of every beat. The planned counts
-are those of the built design, 19,307 per tile and 31,192 for the top, and `Size by unit`_ gives them by
+are those of the built design, 19,307 per tile and 29,415 for the top, and `Size by unit`_ gives them by
 unit.
 
 The RTL is frozen at the commit that the README names. An RTL change after it needs a reason from a
@@ -241,25 +241,40 @@ buffer one tile to either side, and each of these feeds two taps. A tap stands i
 clock pin and drives only that pin, so that every tap sees the same load. The band's tree is built below
 its own buffer and balanced across its clock gates.
 
-The port registers of all eight tiles and of the band must lie within 30 ps of the mean clock arrival at
-the port registers. A tile's registers see the arrival at its clock pin plus the tile's insertion delay,
-which the top's clock tree stage takes from the tile's timing views as their largest value, 253.5 ps at
-SS and 147.3 ps at FF. Delay buffers between the root and the band's buffer, 12 of them in the final
-layout, balance the band against the tiles at both corners. The balance is set once the trees are built
-and again on the global routes. ``apb_clk`` enters at the band's east edge and clocks only the APB block.
+The port budgets of the block count from the mean clock arrival over all its registers, those of the
+eight tiles and of the band together, which is what the chip's tree is balanced to. The tiles hold 51,080
+of the 54,214 registers, so the band's registers must arrive with the tiles' at every corner, or the
+band's port paths lose the difference. A tile's registers see the arrival at its clock pin plus their mean
+insertion in the tile, which the tile's routed layout gives at each corner in a session of its own
+(207.6 ps at SS and 124.0 ps at FF from an ideal clock pin), plus the growth of the tile's latest clock
+path in its timing view with the slew at the pin. The top's flow sizes the trunk's buffers and the taps
+so that the eight tiles arrive together, and then delay buffers between the root and the band's buffer
+balance the band against the tiles at SS and at FF. These delay buffers are SLVT cells. The tiles' path
+runs through the trunk's long M7 wires, whose delay grows less from FF to SS than that of cells, and an
+LVT delay line, which grows more, left the tiles 9 ps early at SS and 9 ps late at FF. The balance is set
+after the tree is built, on the global routes, and on the extracted routes of the ECO stage, where the
+estimates of the earlier stages differ by up to 30 ps.
 
-The sign-off of each level measures the trees on the final layout. The arrival is taken at every
-register of the level at SS, and the skew is the spread of those arrivals.
+Hold is repaired to 8 ps at the top and to 10 ps in the tile. The flat timing of the top with its tiles
+reads a few picoseconds worse than each level alone, at the band's input ports because the flat port
+reference is a register of the whole block, and inside the tiles because the pin's slew differs from the
+ideal one of the tile's own analysis, so each level keeps that margin.
+
+``apb_clk`` enters at the band's east edge and clocks only the APB block.
+
+The own check of the layouts (``make check-physical``) measures the trees on the final layout of each
+level, here those of the clean build at commit ``36a3dac``. The arrival is taken at every register of the
+level at SS, and the skew is the spread of those arrivals.
 
 =====  =============  ==============  ==========  ========
 Level  Clock          Arrival at SS   Mean        Skew
 =====  =============  ==============  ==========  ========
-tile   ``clk``        209 to 230 ps   219 ps      21 ps
-top    ``clk``        468 to 500 ps   477 ps      33 ps
-top    ``apb_clk``    92 to 96 ps     94 ps       4 ps
+tile   ``clk``        208 to 228 ps   219 ps      20 ps
+top    ``clk``        429 to 456 ps   438 ps      26 ps
+top    ``apb_clk``    93 to 98 ps     95 ps       5 ps
 =====  =============  ==============  ==========  ========
 
-The worst clock slew at TT is 38 ps in the tile and 30 ps at the top. The top's ``clk`` figures cover
+The worst clock slew at TT is 38 ps in the tile and 35 ps at the top. The top's ``clk`` figures cover
 the band's 3,134 registers. The tiles' registers are timed through their timing views and are not among
 them.
 
@@ -468,7 +483,7 @@ top (see `Power grid and static drop`_).
 Power
 -----
 
-At full load the tiles take 50.0 mW of the core's 54.5 mW, and the clock trees and gates of both levels,
+At full load the tiles take 50.0 mW of the core's 54.6 mW, and the clock trees and gates of both levels,
 22.5 mW, are its largest part. With no cell in flight the root gate of every tile is off (see `Clock
 gating`_), so an idle core keeps only the clock trunk up to the tiles' root gates and the band's ungated
 flip-flops running, and half of its 2.4 mW is leakage.
@@ -502,7 +517,7 @@ of seed 1, the other seeds give its spread, and the ratios of every seed must me
 The 25% load run draws its cells at random, so its power follows the number of cells that a seed
 offers. Its window is long enough to hold the ratio within half a point. The full-load figure changes
 with the permutation alone, and idle power is the same for every seed. The power check gave these
-spreads over seeds 1 to 3 on the netlists of the figures below:
+spreads over seeds 1 to 3 on the first-pass netlists, before the figures below were taken:
 
 ===========================================  ==============  ================
 Windows (full load, idle, 25% load), cycles  Idle ratio      25% load ratio
@@ -566,15 +581,16 @@ Figures
 ~~~~~~~
 
 The figures below come from the power check (``make check-power``, seeds 1 to 3) on the routed netlists
-and parasitics of both levels that are recorded in the run record First pass to GDS and sign-off.
+and parasitics of both levels of the clean build at commit ``36a3dac`` (run records, Closure of flat
+timing and clock balance).
 The windows are given in simulated time from the start of each run.
 
 =========  ==============  ====  ================  ==========  =============  =====================
 Figure     Run             Seed  Window            Power       Of full load   Seeds 1 to 3
 =========  ==============  ====  ================  ==========  =============  =====================
-full load  ``workload``    1     331 to 18,123 ns  54.508 mW                  54.508 to 54.637 mW
-idle       ``idle``        1     220 to 4,668 ns   2.408 mW    4.4%           4.4%
-25% load   ``load25``      1     331 to 53,707 ns  19.338 mW   35.5%          35.5 to 35.9%
+full load  ``workload``    1     331 to 18,123 ns  54.587 mW                  54.587 to 54.713 mW
+idle       ``idle``        1     220 to 4,668 ns   2.434 mW    4.5%           4.4 to 4.5%
+25% load   ``load25``      1     331 to 53,707 ns  19.392 mW   35.5%          35.5 to 36.0%
 =========  ==============  ====  ================  ==========  =============  =====================
 
 Power by unit, in mW, and toggle rates, seed 1:
@@ -589,14 +605,14 @@ cell buffers                        8.709       0.037   0.167       0.000   2.29
 output stage                        8.303       0.168   0.082       0.000   2.251       0.043
 reset and shared control            0.059       0.123   0.008       0.000   0.019       0.028
 tile port, hold and repair buffers  3.988       0.178   0.057       0.000   1.006       0.044
-band clock trunk, trees and gates   0.812       0.952   0.514       0.721   0.808       0.948
-matcher                             0.778       0.021   0.364       0.001   0.631       0.007
-scheduler                           0.714       0.142   0.078       0.000   0.611       0.079
-broadcast                           0.151       0.083   0.087       0.001   0.101       0.019
-broadcast repeaters                 0.246       0.080   0.046       0.000   0.088       0.018
-APB block                           0.076       0.001   0.077       0.001   0.076       0.001
-rest of the band                    1.704       0.093   0.101       0.001   0.528       0.026
-core                                54.508              2.408               19.338
+band clock trunk, trees and gates   0.825       1.000   0.529       0.782   0.820       0.997
+matcher                             0.863       0.021   0.394       0.001   0.698       0.007
+scheduler                           0.761       0.142   0.084       0.000   0.644       0.079
+broadcast                           0.155       0.083   0.087       0.001   0.101       0.019
+broadcast repeaters                 0.210       0.080   0.046       0.000   0.080       0.018
+APB block                           0.077       0.001   0.077       0.001   0.077       0.001
+rest of the band                    1.671       0.106   0.075       0.001   0.476       0.028
+core                                54.587              2.434               19.392
 ==================================  ==========  ======  ==========  ======  ==========  ======
 
 The tile units are the sums over the eight tiles. Power by kind, in mW, seed 1:
@@ -604,13 +620,13 @@ The tile units are the sums over the eight tiles. Power by kind, in mW, seed 1:
 =====================================  =========  ======  ========
 Kind                                   Full load  Idle    25% load
 =====================================  =========  ======  ========
-clock trees and gates, internal        11.379     0.401   4.414
-clock trees and gates, switching       10.600     0.306   4.055
-clock trees and gates, leakage         0.494      0.572   0.536
-registers and logic, internal          19.377     0.434   6.631
-registers and logic, switching         12.046     0.020   3.072
-registers and logic, leakage           0.612      0.675   0.630
-core                                   54.508     2.408   19.338
+clock trees and gates, internal        11.383     0.410   4.418
+clock trees and gates, switching       10.607     0.311   4.063
+clock trees and gates, leakage         0.495      0.573   0.537
+registers and logic, internal          19.451     0.461   6.688
+registers and logic, switching         12.055     0.021   3.069
+registers and logic, leakage           0.596      0.659   0.617
+core                                   54.587     2.434   19.392
 =====================================  =========  ======  ========
 
 Leakage depends on the state in which each cell spends the window, so it differs slightly between the
@@ -840,15 +856,15 @@ scheduler                            584         3      2,370      2,370
 APB block and crossings              354         4      966        966
 broadcast                            388         2      830        830
 reset synchronizer, top-level logic  2                  8          7
-port buffers                                                       3,225
+port buffers                                                       3,243
 broadcast repeaters                                                1,552
-clock trunk and trees                                              174
-scan enable tree                                                   340
-hold buffers                                                       2,715
-repair buffers (timing, slew)                                      5,819
-top                                  3,373       16     17,368     31,192
+clock trunk, delays and trees                                      178
+scan enable tree                                                   378
+hold buffers                                                       2,431
+repair buffers (slew, length)                                      4,266
+top                                  3,373       16     17,368     29,415
 ===================================  ==========  =====  =========  ======
 
 The gates are clock gates. One beat of depth adds 192 flip-flops and 24 gates to a tile. The broadcast's
-two launch sets are equal and both are counted. The block holds 8 times 19,307 plus 31,192, that is
-185,648 placed instances, against about 241,000 in the Pakokku-XBAR requirements.
+two launch sets are equal and both are counted. The block holds 8 times 19,307 plus 29,415, that is
+183,871 placed instances, against about 241,000 in the Pakokku-XBAR requirements.

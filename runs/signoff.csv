@@ -5,19 +5,19 @@ xbar_core,bench_grant_delay_cycles,7
 xbar_core,bench_link_rate_pct,100
 xbar_core,bench_window_from_ns,332
 xbar_core,bench_window_to_ns,2112
-xbar_core,cell_area_um2,3721.22
+xbar_core,cell_area_um2,3690.87
 xbar_core,core_area_um2,75217.6
 xbar_core,die_area_um2,75286.5
 xbar_core,excepted_endpoints,452
 xbar_core,exceptions,26
-xbar_core,hold_slack_ns,0.002795
+xbar_core,hold_slack_ns,0.003919
 xbar_core,max_delays_ns,11.111
 xbar_core,period_ns,1.111
-xbar_core,power_mw,51.1587
-xbar_core,setup_slack_ns,0.111224
+xbar_core,power_mw,51.2366
+xbar_core,setup_slack_ns,0.083688
 xbar_core,synth_cells,17368
 xbar_core,timed_endpoints,21828
-xbar_core,wire_length_um,276190
+xbar_core,wire_length_um,281830
 xbar_tile,bench_cut_through_cycles,4
 xbar_tile,bench_cycles,1973
 xbar_tile,bench_grant_delay_cycles,7
