@@ -231,12 +231,13 @@ route-tile: $(BUILD)/tile/final.gds $(BUILD)/tile/reports/routed_func.txt $(BUIL
 .PHONY: route-tile
 
 # abstract of the tile for the top: LEF, and one Liberty for each corner, each written from the routed
-# layout in a session of its own, from an SDC without the driving cells
+# layout in a session of its own, from an SDC without the driving cells and without the case analysis on
+# scan_en, so that the model keeps the enable's arcs and the top's own view counts the tiles' loads on it
 TILE_ABSTRACT := $(BUILD)/tile/abstract
 
-$(TILE_ABSTRACT)/xbar_tile.view.sdc: $(SDC_FUNC.tile)
+$(TILE_ABSTRACT)/xbar_tile.view.sdc: $(SDC_FUNC.tile) tools/tools.mk
 	@mkdir -p $(@D)
-	@sed '/^set_driving_cell/d' $< > $@
+	@sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
 
 define abstract_rules
 $(BUILD)/tile/stamps/abstract_$(1).sum: $(TILE_ROUTED) $(TILE_ABSTRACT)/xbar_tile.view.sdc FORCE
