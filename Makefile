@@ -16,6 +16,10 @@ include tools/checks.mk
 include tools/drop.mk
 include tools/reports.mk
 
+# the top's views against flat timing and its LEF against the layout, with the other own checks
+CHECK_TARGETS += compare-views check-lef-core
+CHECK_BAD_TARGETS += compare-views-bad check-lef-core-bad
+
 .PHONY: all check lock bench-check early-check flow-check gate-check-bad floorplan-check floorplan-check-bad signoff
 
 # Both levels to GDS, with the hand-off views of each. The top is made by a second make, which reads

@@ -325,14 +325,15 @@ View                     Made by                                    Checked by
 grid stage writes. It requires the outline of the die, every pin with the shapes that the DEF gives it,
 signal pins on M1 to M7 only, M1 to M9 obstructed over the whole block, and supply pins on M9 alone,
 each under a pad of its net and a pin of each net under every pad. It fails as it should on a LEF
-without its ground pins (``make check-lef-core-bad``), and it fails on the present LEF (see `Open
-weaknesses`_).
+without its ground pins (``make check-lef-core-bad``).
 
 Each Liberty view is written in a session of its own, with the kit's libraries of one corner and the
 tiles' own views of the same corner. The constraints are the functional ones without the driving cells
 and without the case analysis on ``scan_en``, so that the model keeps the enable's arcs for shift. All
 other arcs of the slow view came out the same with ``scan_en`` free as with it held low. The tile's views
-are made the same way, with ``scan_en`` held low.
+are made the same way, also with ``scan_en`` free, so that the top's view counts the enable's loads inside
+the tiles. The tile's slow and fast views written that way differ from those written with ``scan_en``
+held low only in the arcs of ``scan_en`` itself and in the clock pin's tables, by under 3 fs.
 
 Timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,11 +418,6 @@ Open weaknesses
 ====================================================  ====================================================
 Weakness                                              State
 ====================================================  ====================================================
-The top's view reads hold at ``scan_en`` 40.2 ps      ``make compare-views`` fails on ``scan_en`` alone,
-better at SS and 14.6 ps at FF than flat timing.      and the item stands in the pending list. The
-                                                      tiles' views are written with ``scan_en`` held
-                                                      low, as both modes hold it, so they carry no arcs
-                                                      from it. ``scan_en`` is static in both modes.
 ``scan_en`` needs about 1.56 ns of setup at SS.       Capture at the functional period needs ``scan_en``
                                                       settled over a slow cycle, as `Scan hook-up`_
                                                       states.
