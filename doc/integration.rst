@@ -345,7 +345,7 @@ outside, a ``BUFx2_ASAP7_75t_L`` driver on every data input, 10 fF on every outp
 uncertainty and the 5% derates. A setup slack is then the time left to the outside, and a negative hold
 slack the least delay that the outside must add. The check fails where a port has no path in either
 view, or where a view differs from flat timing by more than the hold uncertainty of 8 ps. The table
-below is its output for the clean build at commit ``36a3dac``, in ps, with the view's slack less
+below is its output for the clean build at commit ``3844f98``, in ps, with the view's slack less
 the flat slack in each column headed View:
 
 =========  ==================  ========  ====  =======  =====  ========  ====  =======  =====
@@ -376,7 +376,7 @@ apb        apb_paddr[2]        9941.6    -0.1  -32.8    +0.1   9961.6    -0.1  -
 apb        apb_pwdata[0]       9933.5    -0.3  -33.4    +0.3   9959.9    -0.3  -33.0    +0.2
 apb        apb_prdata[0]       9711.0    -0.1  205.5    +0.0   9837.0    -0.1  103.5    +0.0
 apb        apb_pready          9703.6    +0.0  207.5    +0.0   9833.7    -0.1  105.5    +0.0
-scan       scan_en             -468.3    -0.1  -233.8   +40.2  -230.5    -0.1  -175.8   +14.6
+scan       scan_en             -468.3    -0.1  -233.8   +0.0   -230.5    -0.1  -175.8   +0.0
 scan       scan_in[0]          994.0     -1.2  -62.2    +1.0   1082.1    -1.1  -89.8    +0.9
 scan       scan_in[31]         949.5     -1.3  -23.9    +1.2   1053.1    -1.2  -64.0    +1.1
 scan       scan_in[32]         1291.5    -0.1  -322.2   +0.1   1236.5    +0.0  -225.5   +0.1
@@ -387,8 +387,7 @@ scan       scan_out[32]        482.2     -0.8  515.1    -0.1   731.7     -0.4  2
 scan       scan_out[35]        9734.7    -0.1  192.9    -0.1   9842.0    -0.2  101.5    -0.1
 =========  ==================  ========  ====  =======  =====  ========  ====  =======  =====
 
-The views agree with flat timing within 1.4 ps at every port compared but ``scan_en``, where the
-view's hold is 40.2 ps better at SS and 14.6 ps at FF, so the check fails (`Open weaknesses`_). The scan ports are timed here
+The views agree with flat timing within 1.4 ps at every port compared. The scan ports are timed here
 against the functional period of 1.111 ns, which their shift budget does not use. The check fails as it
 should on a slow view from which the arcs of ``eg_credit[0]`` were deleted (``make compare-views-bad``).
 

@@ -260,4 +260,5 @@ What was not checked
 
 ``make compare-views`` fails on ``scan_en``, whose hold the top's timing view reads 40.2 ps better at SS
 than flat timing, because the tiles' views carry no arcs from ``scan_en``; it stands in the pending list.
+The next build closed it (run records, Release 1.0).
 The sign-off judged no antenna rule, which the kit does not have.

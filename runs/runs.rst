@@ -23,8 +23,13 @@ recorded sign-off           0eb5311  top    GDS, SIGNOFF PASS    +111.2    0    
 trunk balanced, trial       c192977  top    GDS, sign-off        +85.5     0       +3.8       0         0      3,728           `Closure of flat timing and clock balance`_
 clean build, recorded       36a3dac  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Closure of flat timing and clock balance`_
 clean build, recorded       36a3dac  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Closure of flat timing and clock balance`_
+clean build, recorded       3844f98  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Release 1.0`_
+clean build, recorded       3844f98  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.0`_
+release                     3844f98  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Release 1.0`_
+release                     3844f98  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.0`_
 ==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
 
 .. _Trial netlist and placement: trial-placement.rst
 .. _First pass to GDS and sign-off: first-pass.rst
 .. _Closure of flat timing and clock balance: closure.rst
+.. _Release 1.0: release.rst

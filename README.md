@@ -17,15 +17,17 @@ in `doc/design_review.rst`. `runs/` holds the table of layout runs and their rec
 
 ## Status
 
-Both levels are routed to GDS at full size. `make signoff` from an empty `build/` at commit `36a3dac`
+Both levels are routed to GDS at full size. `make signoff` from an empty `build/` at commit `3844f98`
 gave SIGNOFF PASS for the tile and for the top, whose verdict includes the tile's, and both runs are
 recorded in `runs/signoff.csv`. Every own check of that build passed: four-state start, scan shift through
 all 36 chains, flat timing of the top with its tiles at SS, TT and FF in both modes, power ratios over
-three seeds, SLVT share, utilization, clock figures, the drop maps and the full-load drop at 1.25 times
-full-load power. The design is signed off on that build (run records, Closure of flat timing and clock
-balance). `signoff/pending` lists what is still open: the top's timing view reads hold at `scan_en`
-40.2 ps better than flat timing, because the tiles' views carry no arcs from it. The RTL is frozen at
-commit `9238c7d`.
+three seeds, SLVT share, utilization, clock figures, the drop maps, the full-load drop at 1.25 times
+full-load power, the top's timing views against flat timing and its LEF against the layout. The design is
+signed off on that build, and `signoff/pending` is empty. Release 1.0 is commit `3844f98`: `signoff run
+--release` gave SIGNOFF PASS at both levels on that build (run records, Release 1.0). The RTL is frozen at
+commit `9238c7d`. Still open are the testbench's listed misses: seven mutant survivors that no port
+shows, and crossing latencies bounded by 150 ns windows rather than exact cycles (run records, Release
+1.0, Open weaknesses).
 
 The requirements' estimate of about 241,000 instances assumed 28,000 a tile. At the largest buffer
 depth (28 beats) a tile has 19,307 placed cells and the top 29,415, so the block has 183,871. The
@@ -33,7 +35,7 @@ specification's planned sizes were corrected to these counts, and nothing was ad
 
 ## Targets and results
 
-Figures are from the clean build at commit `36a3dac`: the whole sign-off runs (`make signoff`, which runs
+Figures are from the clean build at commit `3844f98`: the whole sign-off runs (`make signoff`, which runs
 `signoff run signoff/NAME.toml --record`), the project's own checks of the same build (`make checks`), and
 the testbench's runs within the sign-off.
 
