@@ -29,7 +29,8 @@ all:
 	$(MAKE) --no-print-directory handoff-core
 
 # the checks of every landing
-check: lock bench-check flow-check gate-check-bad early-check floorplan-check floorplan-check-bad
+check: lock bench-check sim-clock-gates-four-state sim-clock-gates-bad flow-check gate-check-bad early-check floorplan-check \
+  floorplan-check-bad
 
 lock:
 	$(SIGNOFF) lock

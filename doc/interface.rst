@@ -186,8 +186,8 @@ high in cycle ``p+1``, and is otherwise ignored. A counted pulse can start a cel
 cycle of a drain decision of the same link leaves the count unchanged.
 
 The count never exceeds ``MAX_CREDITS`` (31). A pulse counted while the count is 31 and no drain of the
-link is decided in that cycle is dropped, and sets ``CREDIT_OVERFLOW[j]``, which stays set until the next
-core reset. The link goes on with 31 credits. The egress must announce at most 31 slots per link.
+link is decided in that cycle is dropped, and sets ``CREDIT_OVERFLOW[j]`` from the next cycle until the
+next core reset. The link goes on with 31 credits. The egress must announce at most 31 slots per link.
 
 Configuration
 -------------
@@ -198,12 +198,21 @@ every link counts as disabled and ``core_ready`` is low. The copy becomes valid 
 configuration word that arrives after the core's reset, and ``core_ready`` rises in the next cycle.
 
 The APB side sends the whole word {``OUT_ENABLE``, ``IN_ENABLE``} after every write to either register,
-even one with ``PSTRB`` = 0, and each time its side of the crossing leaves reset. The core's copy holds
-the written value no later than 6 ``apb_clk`` periods after the cycle in which the write's ``PREADY`` is
-high. After several writes in quick succession the copy may skip intermediate values and ends at the last
-one. A change applies from the first cycle 0 that follows the cycle in which the copy changes. Cells
-already granted are launched, switched and drained as usual, and a disabled output still drains what it
-holds and counts its credits.
+even one with ``PSTRB`` = 0, and each time its side of the crossing leaves reset. A word leaves at a rising
+edge of ``apb_clk``:
+
+- after a write, at the edge that ends the cycle in which the write's ``PREADY`` is high,
+- after a reset, at the third rising edge of ``apb_clk`` after ``apb_rst_n`` rises or after the core
+  leaves reset, whichever is later,
+- in either case no earlier than three ``apb_clk`` cycles after the previous word left, so that a write
+  made while a word is unacknowledged is sent then.
+
+The core's copy takes the word at the third rising edge of ``clk`` after the edge at which it left, and a
+change applies from the first cycle 0 in which the copy holds it. After several writes in quick
+succession the copy may skip intermediate values and ends at the last one. A word that leaves after
+``rst_n`` falls and before the core's reset reaches the APB side is lost, and the word sent after that
+reset takes its place. Cells already granted are launched, switched and drained as usual, and a disabled
+output still drains what it holds and counts its credits.
 
 APB transfers
 -------------
@@ -248,13 +257,21 @@ Bits not listed read 0, and writes to them are ignored. ``PSTRB[0]`` to ``PSTRB[
 changes nothing. Offsets 0x018 to 0xFFC are unmapped. A transfer is refused with ``PSLVERR`` = 1 and has
 no effect when it accesses an unmapped offset or writes a read-only register.
 
-``CFG_BUSY`` is 1 while a configuration word waits to be sent or has not been acknowledged by the core.
-It is 1 during every reset of either side, and after a write until the core has the word. ``READY``,
-``CELL_COUNT`` and ``CREDIT_OVERFLOW`` are snapshots of ``core_ready``, the cell count and the overflow
-flags. All three come from one capture in the core, but a read of two registers may see two captures. A
-read returns values that the core held no more than 10 ``apb_clk`` periods before its T3. The snapshots
-read 0 while the core is in reset, from no later than 5 ``apb_clk`` periods after ``rst_n`` falls, until
-the first capture after the core leaves reset arrives.
+``CFG_BUSY`` is 1 while a configuration word waits to be sent or has not been acknowledged by the core,
+that is from the cycle after the access phase of a write to ``IN_ENABLE`` or ``OUT_ENABLE`` until two
+``apb_clk`` cycles after its word left. It is 1 during every reset of either side from the reset's second
+cycle on the APB side, and it may rise as soon as ``rst_n`` falls.
+
+``READY``, ``CELL_COUNT`` and ``CREDIT_OVERFLOW`` are snapshots of ``core_ready``, the cell count and the
+overflow flags, all three from one capture. A frame's matches are in the cell count from cycle 2 of the
+next frame. The core captures the three values at a rising edge of ``clk``, as they are in the cycle that
+this edge ends, and the APB side loads the capture at the third rising edge of ``apb_clk`` after it. The
+first capture after a reset is at the fourth rising edge of ``clk`` after ``rst_n`` rises or after the APB
+block leaves reset, whichever is later, and each further capture is at the third rising edge of ``clk``
+after the previous load. A read returns the last load at or before the rising edge that starts its access
+phase (T2), so a read of two registers may see two captures, and the values are less than 7 ``apb_clk``
+periods old at T3. The snapshots read 0 from the third rising edge of ``apb_clk`` after the core enters
+reset until the first load after it leaves reset.
 
 Resets
 ------
@@ -267,17 +284,20 @@ simulation. Otherwise the change is seen one edge later.
 =============================  ====================================================================
 Event                          Seen at the ports
 =============================  ====================================================================
-``rst_n`` falls                From the third rising edge of ``clk``: ``core_ready``, ``ig_frame``,
-                               ``ig_grant_valid``, ``eg_valid`` and ``eg_first`` low,
-                               ``ig_grant_port`` 0. From the fifth: ``eg_data`` 0. A cell in progress
-                               is cut short, and at the third and fourth edges ``eg_data`` may take
-                               its next two nibbles.
+``rst_n`` falls                The core enters reset at the second rising edge of ``clk``. From the
+                               third: ``core_ready``, ``ig_frame``, ``ig_grant_valid``, ``eg_valid``
+                               and ``eg_first`` low, ``ig_grant_port`` 0. From the fifth: ``eg_data``
+                               0. A cell in progress is cut short. At the third and fourth edges
+                               ``eg_data`` takes the nibbles that it would take if ``rst_n`` had
+                               stayed high.
 ``rst_n`` low                  ``ig_req``, ``ig_data`` and ``eg_credit`` are ignored. The APB slave
                                answers as usual, with the snapshots at 0 and ``CFG_BUSY`` at 1.
 ``rst_n`` rises                The core leaves reset at the second rising edge of ``clk``.
-                               ``core_ready`` rises when the first configuration word arrives, no
-                               later than 6 ``apb_clk`` periods after the later of ``rst_n`` and
-                               ``apb_rst_n`` rising. ``ig_frame`` follows in the next cycle.
+                               ``core_ready`` rises at the fourth rising edge of ``clk`` after the
+                               first configuration word leaves the APB side, one cycle after the
+                               copy takes it (see `Configuration`_), which is less than 6
+                               ``apb_clk`` periods after the later of ``rst_n`` and ``apb_rst_n``
+                               rising. ``ig_frame`` follows in the next cycle.
 ``apb_rst_n`` falls            From the third rising edge of ``apb_clk``: ``PREADY``, ``PSLVERR`` and
                                ``PRDATA`` 0, and the registers at their reset values. The core keeps
                                switching with its copy and ``core_ready`` stays high.
@@ -286,9 +306,8 @@ Event                          Seen at the ports
 ``apb_rst_n`` rises            The APB block leaves reset at the second rising edge of ``apb_clk``.
                                A transfer whose T1 is in the first cycle after ``apb_rst_n`` rises
                                completes with one wait state. A transfer held through the reset has
-                               ``PREADY`` high in the second cycle out of reset. The core's copy
-                               holds the reset values no later than 6 ``apb_clk`` periods after the
-                               rise.
+                               ``PREADY`` high in the second cycle out of reset. The word of reset
+                               values leaves at the third rising edge of ``apb_clk`` after the rise.
 both                           As ``rst_n``, with the APB registers at their reset values.
 =============================  ====================================================================
 

@@ -383,6 +383,52 @@ earlier than the registers, so the ``clk_en`` path is short of the other inputs 
 delay below the root. With the tile's tree built, the path from the ``clk_en`` pin to the root gate has
 144 ps of slack at SS in the tile's sign-off.
 
+Each gate passes the rising edge that ends cycle ``c`` when its rule below holds for ``c``, and blocks
+it otherwise. The rules count cycles from events at the ports, so that they can be checked from the
+ports alone. ``G`` is the cycle of a grant pulse and ``t`` the cycle of a drain decision, whose cell
+starts at the east pins in ``t + 3``. Frame cycles count from ``ig_frame``, and every cycle counts as
+cycle 7 while ``core_ready`` is low. A frame has a live request when the matching rule of the interface
+specification requests some pair in it. Occupancy is the one that the interface specification defines
+for each output.
+
+===================  ==========================================================================
+Gate                 Passes the edge at the end of cycle ``c`` when
+===================  ==========================================================================
+tile root            some output's occupancy is above 0 in cycle ``c - 1``
+tile input link i    ``c`` is ``G + 4`` to ``G + 11`` of a grant to input ``i``
+tile output row j    ``c`` is ``G + 5`` to ``G + 13`` of a grant to output ``j``, or ``t + 1`` to
+                     ``t + 17`` of a drain decision of output ``j``
+tile buffer entry    output ``j`` writes the entry in ``c``. Beat ``b`` of a cell granted in ``G``
+                     is written in ``G + 6 + b``, to the entries in turn from entry 0 after a core
+                     reset, wrapping at ``BUFFER_BEATS``.
+matcher request      cycle 0 of a frame
+matcher grant        cycle 1, or cycles 3 and 5 of a frame with a live request
+matcher match        cycle 0, or cycles 2 and 4 of a frame with a live request
+matcher accept       cycles 2 and 4 of a frame with a live request
+matcher pointers     cycle 3 of a frame with a live request
+matcher result       cycle 6
+matcher pulse        cycles 6 and 7
+broadcast selects    cycle 2
+scheduler state      some occupancy above 0 in ``c``, an ``eg_credit`` pulse in ``c - 1``, or a
+                     grant pulse in ``c``
+scheduler count      a grant pulse in ``c - 1`` for the first step, in ``c - 2`` for the second
+configuration copy   the copy takes a word at the edge (see the interface specification)
+===================  ==========================================================================
+
+The root gate of a tile therefore opens at the end of cycle 9 of a matched frame. Occupancy returns to
+0 at the end of cycle ``f + 14`` of the last cell, whose first cycle at the east pins is ``f``, so the
+root gate passes its last edge at the end of ``f + 15`` and is closed from the end of ``f + 16``.
+
+The APB block's gates pass edges of ``apb_clk``. The gate of ``IN_ENABLE`` or ``OUT_ENABLE`` passes the
+edge that ends the access phase of a write to its register, and the snapshot gate passes the edges at
+which the APB side loads a capture.
+
+Each gate also passes every edge while its reset holds. The band's gates on ``clk`` pass the edges from
+the third after ``rst_n`` falls to the second after it rises, and the tiles' gates the same span two
+edges later. The gates of the enable registers pass the edges from the third after ``apb_rst_n`` falls
+to the second after it rises, and the snapshot gate every edge that ends a cycle in which its side of
+the crossing is in reset.
+
 Scan
 ----
 

@@ -9,9 +9,14 @@ package xbar_model_pkg;
   // windows that the specification leaves open, bounded here
   localparam int POWER_UP_CYCLES = 8;
   localparam int OCCUPANCY_LAG = 4;
-  localparam real READY_WINDOW_NS = 150.0;
-  localparam real CONFIG_WINDOW_NS = 150.0;
-  localparam real SNAPSHOT_WINDOW_NS = 150.0;
+
+  // cycles from a frame's grant pulse to the first cycle in which CELL_COUNT includes it
+  localparam int COUNT_DELAY = 3;
+
+  // status history kept for snapshot reads, in cycles
+  localparam int HISTORY_CYCLES = 400;
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   localparam logic [31:0] ID_VALUE = 32'h5842_0018;
   localparam logic [LINKS-1:0] ALL_LINKS = '1;
@@ -35,15 +40,17 @@ package xbar_model_pkg;
     logic core_ready;
   } core_outputs_t;
 
+  // a word takes effect from a cycle between from_early and from_late, NEVER while still in flight
   typedef struct {
     logic [LINKS-1:0] in_enable;
     logic [LINKS-1:0] out_enable;
-    real issued_ns;
-    real deadline_ns;
+    int id;
+    longint from_early;
+    longint from_late;
   } config_word_t;
 
   typedef struct {
-    real time_ns;
+    longint cycle;
     logic ready;
     logic [31:0] cell_count;
     logic [LINKS-1:0] overflow;
@@ -75,14 +82,14 @@ package xbar_model_pkg;
     bit rst_low;
     longint fall_cycle;
     longint release_cycle;
-    real core_release_ns;
-    bit apb_in_reset;
-    real apb_release_ns;
     bit awaiting_ready;
     bit ready_late_reported;
+    longint ready_early;
+    longint ready_late;
 
     // configuration words in issue order, entry 0 in use
     config_word_t words[$];
+    int next_word_id;
 
     // matcher
     bit ready;
@@ -129,6 +136,20 @@ package xbar_model_pkg;
     // cells that found their output idle with credit, by grant cycle and output
     bit qualified_cells[longint];
 
+    // status as the snapshot capture sees it in this cycle
+    logic [31:0] counted[COUNT_DELAY + 1];
+
+    // what this cycle leaves for the clock gate checks
+    bit occupied_now;
+    bit occupied_before;
+    bit granted_now;
+    bit granted_before[2];
+    bit any_request_may;
+    bit any_request_must;
+    longint grant_to_output[LINKS][2];
+    longint grant_to_input[LINKS][2];
+    longint drain_decided[LINKS][2];
+
     // coverage
     int frames;
     int match_total;
@@ -148,15 +169,14 @@ package xbar_model_pkg;
       rst_low = 1;
       fall_cycle = 0;
       release_cycle = 0;
-      core_release_ns = 0.0;
-      apb_in_reset = 1;
-      apb_release_ns = 0.0;
       awaiting_ready = 0;
       ready_late_reported = 0;
       words.delete();
-      push_word(ALL_LINKS, ALL_LINKS, 0.0);
+      next_word_id = 0;
       history.delete();
-      reset_state(0.0);
+      occupied_before = 0;
+      granted_before = '{0, 0};
+      reset_state();
     endfunction
 
     function void report(string text);
@@ -167,8 +187,14 @@ package xbar_model_pkg;
       end
     endfunction
 
-    function void reset_state(real now_ns);
+    function void reset_state();
       ready = 0;
+      ready_early = NEVER;
+      ready_late = NEVER;
+      any_request_may = 0;
+      any_request_must = 0;
+      foreach (counted[k])
+        counted[k] = '0;
       phase = 7;
       frame_q = 0;
       sample_valid = 0;
@@ -192,69 +218,68 @@ package xbar_model_pkg;
         streams[k].delete();
         stream_start[k].delete();
         last_nibbles[k] = '0;
+        grant_to_output[k] = '{-100, -100};
+        grant_to_input[k] = '{-100, -100};
+        drain_decided[k] = '{-100, -100};
       end
-      record_status(now_ns);
     endfunction
 
-    // configuration words
+    // configuration words, in the order in which the APB side sends them
 
-    function void push_word(logic [LINKS-1:0] in_enable, logic [LINKS-1:0] out_enable, real now_ns);
+    function int push_word(logic [LINKS-1:0] in_enable, logic [LINKS-1:0] out_enable);
       config_word_t word;
       word.in_enable = in_enable;
       word.out_enable = out_enable;
-      word.issued_ns = now_ns;
-      word.deadline_ns = now_ns + CONFIG_WINDOW_NS;
+      word.id = next_word_id;
+      word.from_early = NEVER;
+      word.from_late = NEVER;
+      next_word_id++;
       words.push_back(word);
+      return word.id;
     endfunction
 
-    function void extend_deadlines(real now_ns);
+    // the core's copy holds the word from a cycle in this range; the first word after a core reset
+    // also sets the cycle in which core_ready must rise
+    function void word_arrives(int id, longint early, longint late);
       foreach (words[k])
-        if (words[k].deadline_ns < now_ns + CONFIG_WINDOW_NS)
-          words[k].deadline_ns = now_ns + CONFIG_WINDOW_NS;
+        if (words[k].id == id) begin
+          words[k].from_early = early;
+          words[k].from_late = late;
+          if (!ready && ready_late == NEVER) begin
+            ready_early = early + 1;
+            ready_late = late + 1;
+          end
+        end
     endfunction
 
-    function void apb_reset(bit low, real now_ns);
-      if (low && !apb_in_reset) begin
-        apb_in_reset = 1;
-        push_word(ALL_LINKS, ALL_LINKS, now_ns);
-      end
-      if (!low && apb_in_reset) begin
-        apb_in_reset = 0;
-        apb_release_ns = now_ns;
-        extend_deadlines(now_ns);
-      end
-    endfunction
+    // status as seen by the snapshot capture, one entry for each change
 
-    // the word that the core must use once every deadline has passed
-    function config_word_t latest_word();
-      return words[words.size() - 1];
-    endfunction
-
-    // status history for snapshot reads
-
-    function void record_status(real now_ns);
+    function void record_status();
       status_entry_t entry;
-      entry.time_ns = now_ns;
-      entry.ready = ready;
-      entry.cell_count = cell_count;
-      entry.overflow = overflow;
+      bit cleared;
+      cleared = rst_low && cycle >= fall_cycle + RESET_EDGE;
+      entry.cycle = cycle;
+      entry.ready = cleared ? 1'b0 : ready;
+      entry.cell_count = (cleared || cycle < COUNT_DELAY) ? '0 : counted[(cycle - COUNT_DELAY) % (COUNT_DELAY + 1)];
+      entry.overflow = cleared ? '0 : overflow;
       if (history.size() > 0) begin
         status_entry_t last;
         last = history[history.size() - 1];
-        if (last.ready == entry.ready && last.cell_count == entry.cell_count && last.overflow == entry.overflow)
+        if (last.ready === entry.ready && last.cell_count === entry.cell_count && last.overflow === entry.overflow)
           return;
       end
       history.push_back(entry);
-      while (history.size() > 2 && history[1].time_ns < now_ns - 4.0 * SNAPSHOT_WINDOW_NS)
+      while (history.size() > 2 && history[1].cycle < cycle - HISTORY_CYCLES)
         void'(history.pop_front());
     endfunction
 
-    function bit snapshot_ok(snapshot_t which, logic [31:0] value, real read_ns);
+    // true when the status held the value in some cycle from first to last
+    function bit status_held(snapshot_t which, logic [31:0] value, longint first, longint last);
       for (int k = 0; k < history.size(); k++) begin
-        real until_ns;
+        longint held_until;
         logic [31:0] held;
-        until_ns = (k + 1 < history.size()) ? history[k + 1].time_ns : read_ns + 1.0;
-        if (history[k].time_ns > read_ns || until_ns < read_ns - SNAPSHOT_WINDOW_NS)
+        held_until = (k + 1 < history.size()) ? history[k + 1].cycle - 1 : NEVER;
+        if (history[k].cycle > last || held_until < first)
           continue;
         case (which)
           SNAP_READY: held = {31'b0, history[k].ready};
@@ -350,18 +375,14 @@ package xbar_model_pkg;
       for (int i = 0; i < LINKS; i++)
         sampled_request[i] = in.ig_req[i * LINKS +: LINKS];
 
-      // drop words whose successor is overdue
-      if (!apb_in_reset)
-        while (words.size() > 1 && words[1].deadline_ns <= now_ns) begin
-          void'(words.pop_front());
-          word_switches++;
-        end
-      sampled_words = 0;
-      foreach (words[k])
-        if (words[k].issued_ns <= now_ns)
-          sampled_words = k + 1;
-      if (sampled_words == 0)
-        sampled_words = 1;
+      // the copy in this cycle is the last word that has surely arrived, or one that may have
+      while (words.size() > 1 && words[1].from_late <= cycle) begin
+        void'(words.pop_front());
+        word_switches++;
+      end
+      sampled_words = 1;
+      while (sampled_words < words.size() && words[sampled_words].from_early <= cycle)
+        sampled_words++;
 
       for (int j = 0; j < LINKS; j++) begin
         bit space_early;
@@ -369,6 +390,24 @@ package xbar_model_pkg;
         space_early = occupancy_min[j] <= BUFFER_BEATS - CELL_BEATS;
         space_late = occupancy_max[j] <= BUFFER_BEATS - CELL_BEATS;
         space_state[j] = (space_early && space_late) ? 1 : (!space_early && !space_late) ? 0 : 2;
+      end
+
+      // whether the matcher's later stages have live requests this frame
+      any_request_may = 0;
+      any_request_must = 1;
+      for (int w = 0; w < sampled_words; w++) begin
+        bit live_sure;
+        live_sure = 0;
+        for (int i = 0; i < LINKS; i++)
+          for (int j = 0; j < LINKS; j++)
+            if (sampled_request[i][j] && words[w].in_enable[i] && words[w].out_enable[j]) begin
+              if (space_state[j] != 0)
+                any_request_may = 1;
+              if (space_state[j] == 1)
+                live_sure = 1;
+            end
+        if (!live_sure)
+          any_request_must = 0;
       end
     endfunction
 
@@ -535,7 +574,7 @@ package xbar_model_pkg;
       end
     endfunction
 
-    function void compare(core_outputs_t seen, core_outputs_t expect_out, bit data_zero_allowed);
+    function void compare(core_outputs_t seen, core_outputs_t expect_out);
       if (seen.core_ready !== expect_out.core_ready)
         report($sformatf("core_ready %b, expected %b", seen.core_ready, expect_out.core_ready));
       if (seen.ig_frame !== expect_out.ig_frame)
@@ -559,7 +598,7 @@ package xbar_model_pkg;
           report($sformatf("eg_valid of output %0d is %b, expected %b", j, seen.eg_valid[j], expect_out.eg_valid[j]));
         if (seen.eg_first[j] !== expect_out.eg_first[j])
           report($sformatf("eg_first of output %0d is %b, expected %b", j, seen.eg_first[j], expect_out.eg_first[j]));
-        if (data_seen !== data_expected && !(data_zero_allowed && data_seen === '0))
+        if (data_seen !== data_expected)
           for (int k = 0; k < SLICES; k++)
             if (data_seen[4 * k +: 4] !== data_expected[4 * k +: 4])
               report($sformatf("eg_data of output %0d slice %0d is %h, expected %h", j, k, data_seen[4 * k +: 4],
@@ -572,7 +611,6 @@ package xbar_model_pkg;
     function void step(core_inputs_t in, core_outputs_t seen, real now_ns);
       core_outputs_t expect_out;
       bit held_low;
-      bit data_either;
       bit skip;
 
       // reset edges, as driven for this cycle
@@ -584,37 +622,31 @@ package xbar_model_pkg;
       if (in.rst_n === 1'b1 && rst_low) begin
         rst_low = 0;
         release_cycle = cycle;
-        core_release_ns = now_ns;
         awaiting_ready = 1;
         ready_late_reported = 0;
-        extend_deadlines(now_ns);
       end
-      // after a core reset only the newest word can arrive first
+
+      // the copy is invalid after a core reset until the first word sent after it arrives
       if (cycle == fall_cycle + DATA_RESET_EDGE + 1) begin
-        reset_state(now_ns);
-        while (words.size() > 1)
-          void'(words.pop_front());
+        reset_state();
+        words.delete();
       end
 
       // A cell in progress goes on in the tiles until the reset reaches them, so eg_data follows it
-      // after eg_valid has fallen. The interface gives 0 from the fourth edge, where the running
-      // nibble is accepted as well.
+      // after eg_valid has fallen, up to the fourth edge.
       held_low = rst_low && cycle >= fall_cycle + RESET_EDGE;
-      data_either = rst_low && cycle == fall_cycle + DATA_RESET_EDGE;
       skip = cycle < POWER_UP_CYCLES;
 
-      // core_ready rises inside a window after both resets end
-      if (!ready && awaiting_ready && !rst_low && seen.core_ready === 1'b1 && cycle > release_cycle + 2) begin
-        ready = 1;
-        awaiting_ready = 0;
-        record_status(now_ns);
-      end
-      if (awaiting_ready && !apb_in_reset && !ready_late_reported) begin
-        real bound_ns;
-        bound_ns = (core_release_ns > apb_release_ns ? core_release_ns : apb_release_ns) + READY_WINDOW_NS;
-        if (now_ns > bound_ns) begin
+      // core_ready rises in the cycle after the core's copy takes its first word
+      if (!ready && awaiting_ready && !rst_low) begin
+        if (seen.core_ready === 1'b1) begin
+          if (cycle < ready_early)
+            report($sformatf("core_ready rose before cycle %0d", ready_early));
+          ready = 1;
+          awaiting_ready = 0;
+        end else if (cycle >= ready_late && !ready_late_reported) begin
           ready_late_reported = 1;
-          report("core_ready has not risen within the window after the resets ended");
+          report($sformatf("core_ready has not risen in cycle %0d", ready_late));
         end
       end
 
@@ -634,7 +666,7 @@ package xbar_model_pkg;
         expect_out.eg_first = '0;
       end
       if (!skip)
-        compare(seen, expect_out, data_either);
+        compare(seen, expect_out);
       for (int j = 0; j < LINKS; j++)
         last_nibbles[j] = expect_out.eg_data[32 * j +: 32];
 
@@ -643,6 +675,17 @@ package xbar_model_pkg;
         for (int j = 0; j < LINKS; j++)
           if (space_state[j] == 0 && occupancy_min[j] <= BUFFER_BEATS - CELL_BEATS)
             mid_frame_eligibility++;
+
+      // status and gate terms of this cycle
+      record_status();
+      occupied_before = occupied_now;
+      occupied_now = 0;
+      for (int j = 0; j < LINKS; j++)
+        if (occupancy_min[j] > 0)
+          occupied_now = 1;
+      granted_before[1] = granted_before[0];
+      granted_before[0] = granted_now;
+      granted_now = ready && phase == 7 && matched_now;
 
       advance(in, now_ns);
       cycle++;
@@ -691,6 +734,8 @@ package xbar_model_pkg;
             starts.push_back(cycle + 3);
             busy_until[j] = cycle + 2 * CELL_BEATS;
             decided = 1;
+            drain_decided[j][1] = drain_decided[j][0];
+            drain_decided[j][0] = cycle;
           end
         end
 
@@ -744,6 +789,10 @@ package xbar_model_pkg;
             occupancy_min[j] += CELL_BEATS;
             occupancy_max[j] += CELL_BEATS;
             cell_count++;
+            grant_to_output[j][1] = grant_to_output[j][0];
+            grant_to_output[j][0] = cycle;
+            grant_to_input[item.source][1] = grant_to_input[item.source][0];
+            grant_to_input[item.source][0] = cycle;
             match_total++;
           end
         matched_now = 0;
@@ -754,7 +803,7 @@ package xbar_model_pkg;
 
       frame_q = ready && phase == 7;
       phase = ready ? (phase + 1) % CELL_BEATS : 7;
-      record_status(now_ns);
+      counted[cycle % (COUNT_DELAY + 1)] = cell_count;
     endfunction
 
   endclass

@@ -29,7 +29,10 @@ release                     3844f98  tile   GDS, SIGNOFF PASS    +71.9     0    
 release                     3844f98  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.0`_
 ==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
 
+Runs of the testbench alone, which changed no layout, are recorded in `Testbench gaps closed`_.
+
 .. _Trial netlist and placement: trial-placement.rst
 .. _First pass to GDS and sign-off: first-pass.rst
 .. _Closure of flat timing and clock balance: closure.rst
+.. _Testbench gaps closed: testbench-gaps.rst
 .. _Release 1.0: release.rst

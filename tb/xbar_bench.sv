@@ -64,6 +64,77 @@ package xbar_bench_pkg;
     logic pslverr;
   } apb_response_t;
 
+  // settling times of the crossings, for tests that wait for a value
+  localparam real CONFIG_LIMIT_NS = 6 * 2 * APB_HALF_NS;
+  localparam real SNAPSHOT_LIMIT_NS = 10 * 2 * APB_HALF_NS;
+
+  // Edges of the two clocks closer than this count as one instant. The synchronizer may then see a
+  // change at that edge or one edge later, and both are accepted.
+  localparam real TIE_NS = 0.0005;
+
+  // The n-th rising edge of one clock after a change that happened at some time from early_ns to
+  // late_ns. The early count takes an edge at the same instant, the late count does not.
+  class edge_wait;
+    real early_ns;
+    real late_ns;
+    int edges;
+    int early_seen = 0;
+    int late_seen = 0;
+    bit early_done = 0;
+    bit late_done = 0;
+    real early_at = 0.0;
+    real late_at = 0.0;
+    longint early_index = 0;
+    longint late_index = 0;
+
+    function new(int edges, real early_ns, real late_ns);
+      this.edges = edges;
+      this.early_ns = early_ns;
+      this.late_ns = late_ns;
+    endfunction
+
+    function void on_edge(real t, longint index);
+      if (!early_done && t >= early_ns - TIE_NS) begin
+        early_seen++;
+        if (early_seen == edges) begin
+          early_done = 1;
+          early_at = t;
+          early_index = index;
+        end
+      end
+      if (!late_done && t > late_ns + TIE_NS) begin
+        late_seen++;
+        if (late_seen == edges) begin
+          late_done = 1;
+          late_at = t;
+          late_index = index;
+        end
+      end
+    endfunction
+
+    function bit done();
+      return early_done && late_done;
+    endfunction
+  endclass
+
+  // a snapshot that the APB side may hold from some time in early_ns to late_ns: zero, or the status
+  // of a clk cycle from first to last
+  typedef struct {
+    real early_ns;
+    real late_ns;
+    bit zero;
+    longint first;
+    longint last;
+  } snapshot_load_t;
+
+  // checks that only the project's own simulations add
+  virtual class bench_observer;
+    pure virtual function void cycle_begins(longint c);
+    pure virtual function void cycle_stepped(longint c);
+    pure virtual function void apb_cycle_begins();
+    pure virtual function string summary();
+  endclass
+
   class xbar_bench;
 
     xbar_core_model model;
@@ -177,6 +248,61 @@ package xbar_bench_pkg;
     int apb_reset_pending = 0;
     real last_config_ns = 0.0;
 
+    // edges of both clocks
+    real clk_rise_ns = -1.0;
+    real apb_rise_ns = -1.0;
+    longint apb_edges = 0;
+    real apb_edge_ns[longint];
+    edge_wait clk_waits[$];
+    edge_wait apb_waits[$];
+
+    // APB side of the configuration crossing, as seen in the apb_clk cycle that ends at the next edge
+    logic [LINKS-1:0] sent_in = '1;
+    logic [LINKS-1:0] sent_out = '1;
+    bit cfg_pending = 1'b1;
+    int cfg_flight = 0;
+    bit apb_rst_now = 1'b1;
+    bit apb_rst_before = 1'b1;
+    int apb_rst_count = 0;
+    bit apb_rst_target = 1'b1;
+    bit core_side_may = 1'b1;
+    bit core_side_must = 1'b1;
+    bit core_side_ended = 1'b0;
+    bit restart_unsure = 1'b0;
+    edge_wait core_side_start;
+    edge_wait core_side_end;
+    bit core_restart = 1'b1;
+    int busy_expected[longint];
+
+    // words on their way to the core's copy, and the edges at which the copy loads
+    edge_wait copy_waits[$];
+    int copy_ids[$];
+    int copy_loads[longint];
+
+    // status snapshots
+    snapshot_load_t snapshots[$];
+    bit snapshot_core_waiting = 1'b1;
+    bit snapshot_apb_waiting = 1'b1;
+    real core_capture_ns = 0.0;
+    longint core_capture_cycle = 0;
+    edge_wait snapshot_apb_restart;
+    edge_wait last_apb_restart;
+    edge_wait snapshot_load;
+    edge_wait snapshot_capture;
+    edge_wait snapshot_clear;
+    bit snapshot_clear_next = 1'b0;
+    bit snapshot_loose = 1'b1;
+    longint capture_first = 0;
+    longint capture_last = 0;
+
+    // the APB side may or must load its snapshot registers at the edge that starts this cycle
+    bit snapshot_load_may = 1'b1;
+    bit snapshot_load_must = 1'b0;
+    bit write_in_done = 1'b0;
+    bit write_out_done = 1'b0;
+
+    bench_observer observers[$];
+
     function new();
       model = new();
       apb_model = new();
@@ -201,6 +327,7 @@ package xbar_bench_pkg;
         grants_to_output[j] = 0;
         frame_request[j] = '0;
       end
+      snapshots.push_back('{early_ns: 0.0, late_ns: 0.0, zero: 1'b1, first: 1, last: 0});
       foreach (uncovered[i, j]) begin
         uncovered[i][j] = 0;
         backlog[i][j] = 0;
@@ -214,6 +341,8 @@ package xbar_bench_pkg;
 
       now_ns = time_ns;
       cycle = model.cycle;
+      foreach (observers[k])
+        observers[k].cycle_begins(cycle);
 
       // core reset
       if (reset_at_cycle >= 0 && cycle >= reset_at_cycle) begin
@@ -245,6 +374,8 @@ package xbar_bench_pkg;
       last_drive = drive;
 
       model.step(drive, seen, now_ns);
+      foreach (observers[k])
+        observers[k].cycle_stepped(cycle);
       if (failures + model.errors > 200) begin
         $display("BENCH FAIL too many errors");
         $finish;
@@ -254,6 +385,10 @@ package xbar_bench_pkg;
     function void core_reset_begins();
       note("rst_n falls");
       monitors_on = 0;
+      core_restart = 1;
+      core_side_ended = 0;
+      snapshot_core_waiting = 1;
+      snapshot_reset();
       for (int j = 0; j < LINKS; j++) begin
         nibble_count[j] = 0;
         credit_due[j].delete();
@@ -588,6 +723,8 @@ package xbar_bench_pkg;
       now_ns = time_ns;
       apb_seen = response;
       apb_cycle++;
+      write_in_done = 0;
+      write_out_done = 0;
 
       low = apb_reset_left > 0;
       if (apb_reset_left > 0)
@@ -595,13 +732,16 @@ package xbar_bench_pkg;
       if (low && apb_pins.rst_n === 1'b1) begin
         note("apb_rst_n falls");
         apb_fall_cycle = apb_cycle;
-        model.apb_reset(1, now_ns);
         apb_model.reset();
+        apb_rst_count = 2;
+        apb_rst_target = 1;
+        snapshot_apb_waiting = 1;
+        snapshot_reset();
       end
       if (!low && apb_pins.rst_n !== 1'b1) begin
         note("apb_rst_n rises");
-        model.apb_reset(0, now_ns);
-        last_config_ns = now_ns;
+        apb_rst_count = 2;
+        apb_rst_target = 0;
       end
       apb_pins.rst_n = !low;
 
@@ -645,6 +785,8 @@ package xbar_bench_pkg;
           end
         end
       endcase
+      foreach (observers[k])
+        observers[k].apb_cycle_begins();
       pins = apb_pins;
     endfunction
 
@@ -675,9 +817,7 @@ package xbar_bench_pkg;
       bit expected_error;
       bit sent;
       int snapshot;
-      real read_ns;
 
-      read_ns = now_ns - APB_HALF_NS;
       note($sformatf("apb %s %h data %h strobe %h: %h %b", apb_current.write ? "write" : "read", apb_current.address,
                      apb_current.data, apb_current.strobe, apb_seen.prdata, apb_seen.pslverr));
       apb_model.access(apb_current.write, apb_current.address, apb_current.data, apb_current.strobe, expected_data,
@@ -690,21 +830,27 @@ package xbar_bench_pkg;
           if (apb_seen.prdata !== expected_data)
             fail($sformatf("PRDATA %h from %h, expected %h", apb_seen.prdata, apb_current.address, expected_data));
         end else if (snapshot == int'(SNAP_READY)) begin
+          int busy;
           if (apb_seen.prdata[31:2] !== '0)
             fail($sformatf("STATUS reads %h", apb_seen.prdata));
-          if (!model.snapshot_ok(SNAP_READY, {31'b0, apb_seen.prdata[0]}, read_ns))
-            fail($sformatf("STATUS core_ready %b, not a recent value", apb_seen.prdata[0]));
-          if (apb_seen.prdata[1] !== 1'b0 && config_settled())
-            fail("STATUS CFG_BUSY high long after the last configuration word");
+          if (!snapshot_ok(SNAP_READY, {31'b0, apb_seen.prdata[0]}))
+            fail($sformatf("STATUS READY %b, not the snapshot of the access phase", apb_seen.prdata[0]));
+          busy = busy_expected.exists(apb_edges - 1) ? busy_expected[apb_edges - 1] : 2;
+          if (busy < 2 && apb_seen.prdata[1] !== 1'(busy))
+            fail($sformatf("STATUS CFG_BUSY %b, expected %0d", apb_seen.prdata[1], busy));
         end else if (snapshot == int'(SNAP_CELL_COUNT)) begin
-          if (!model.snapshot_ok(SNAP_CELL_COUNT, apb_seen.prdata, read_ns))
-            fail($sformatf("CELL_COUNT %0d, not a recent value", apb_seen.prdata));
-        end else if (!model.snapshot_ok(SNAP_OVERFLOW, apb_seen.prdata, read_ns))
-          fail($sformatf("CREDIT_OVERFLOW %h, not a recent value", apb_seen.prdata));
+          if (!snapshot_ok(SNAP_CELL_COUNT, apb_seen.prdata))
+            fail($sformatf("CELL_COUNT %0d, not the snapshot of the access phase", apb_seen.prdata));
+        end else if (!snapshot_ok(SNAP_OVERFLOW, apb_seen.prdata))
+          fail($sformatf("CREDIT_OVERFLOW %h, not the snapshot of the access phase", apb_seen.prdata));
       end
       if (sent) begin
-        // the register can take the value at the edge that ends the access phase
-        model.push_word(apb_model.in_enable, apb_model.out_enable, read_ns - 1.0);
+        // the word leaves at the edge that ends this cycle, unless one is still in flight
+        sent_in = apb_model.in_enable;
+        sent_out = apb_model.out_enable;
+        cfg_pending = 1;
+        write_in_done = apb_current.address[11:2] == ADDRESS_IN_ENABLE[11:2];
+        write_out_done = apb_current.address[11:2] == ADDRESS_OUT_ENABLE[11:2];
         last_config_ns = now_ns;
         if (core_reset_after_write >= 0) begin
           reset_at_cycle = model.cycle + core_reset_after_write;
@@ -721,11 +867,6 @@ package xbar_bench_pkg;
       apb_completed++;
     endfunction
 
-    function bit config_settled();
-      return rst_n_level === 1'b1 && apb_pins.rst_n === 1'b1 && !model.rst_low && now_ns - last_config_ns > CONFIG_WINDOW_NS
-             && now_ns - model.core_release_ns > CONFIG_WINDOW_NS;
-    endfunction
-
     // apb reset a number of cycles after a write, counted at the rising edge
     function void apb_tick();
       if (apb_reset_pending > 0) begin
@@ -733,6 +874,268 @@ package xbar_bench_pkg;
         if (apb_reset_pending == 0)
           apb_reset_left = APB_RESET_CYCLES;
       end
+    endfunction
+
+    // edges of both clocks
+
+    function edge_wait clk_edge_wait(int edges, real early_ns, real late_ns);
+      edge_wait item;
+      item = new(edges, early_ns, late_ns);
+      if (clk_rise_ns >= early_ns - TIE_NS && clk_rise_ns <= early_ns + TIE_NS)
+        item.on_edge(clk_rise_ns, model.cycle);
+      clk_waits.push_back(item);
+      return item;
+    endfunction
+
+    function edge_wait apb_edge_wait(int edges, real early_ns, real late_ns);
+      edge_wait item;
+      item = new(edges, early_ns, late_ns);
+      if (apb_rise_ns >= early_ns - TIE_NS && apb_rise_ns <= early_ns + TIE_NS)
+        item.on_edge(apb_rise_ns, apb_edges);
+      apb_waits.push_back(item);
+      return item;
+    endfunction
+
+    // a rising edge of clk, which starts the cycle model.cycle
+    function void clk_rise(real t);
+      edge_wait open_waits[$];
+      clk_rise_ns = t;
+      foreach (clk_waits[k]) begin
+        clk_waits[k].on_edge(t, model.cycle);
+        if (!clk_waits[k].done())
+          open_waits.push_back(clk_waits[k]);
+      end
+      clk_waits = open_waits;
+
+      // the core's reset, which the APB side sees two of its edges after rst rises or falls
+      if (model.rst_low && model.fall_cycle > 0 && model.cycle == model.fall_cycle + 2) begin
+        core_side_start = apb_edge_wait(2, t, t);
+        snapshot_clear = apb_edge_wait(3, t, t);
+      end
+      if (!model.rst_low && model.cycle == model.release_cycle + 2)
+        core_side_end = apb_edge_wait(2, t, t);
+      if (!model.rst_low && model.cycle == model.release_cycle + 4 && snapshot_core_waiting) begin
+        snapshot_core_waiting = 0;
+        core_capture_ns = t;
+        core_capture_cycle = model.cycle - 1;
+        snapshot_restart();
+      end
+
+      // words taken by the core's copy
+      while (copy_waits.size() > 0 && copy_waits[0].done()) begin
+        edge_wait item;
+        int id;
+        item = copy_waits.pop_front();
+        id = copy_ids.pop_front();
+        model.word_arrives(id, item.early_index, item.late_index);
+        for (longint c = item.early_index; c <= item.late_index; c++)
+          copy_loads[c] = (item.early_index == item.late_index) ? 1 : 2;
+        note($sformatf("configuration word %0d in the copy from cycle %0d to %0d", id, item.early_index,
+                       item.late_index));
+      end
+      if (copy_loads.exists(model.cycle - 16))
+        copy_loads.delete(model.cycle - 16);
+
+      // snapshot captures
+      if (snapshot_apb_restart != null && snapshot_apb_restart.done()) begin
+        last_apb_restart = snapshot_apb_restart;
+        snapshot_apb_restart = null;
+        snapshot_apb_waiting = 0;
+        snapshot_restart();
+      end
+      if (snapshot_capture != null && snapshot_capture.done()) begin
+        capture_first = snapshot_capture.early_index - 1;
+        capture_last = snapshot_capture.late_index - 1;
+        snapshot_load = apb_edge_wait(3, snapshot_capture.early_at, snapshot_capture.late_at);
+        snapshot_capture = null;
+      end
+    endfunction
+
+    // a rising edge of apb_clk, which ends the cycle whose state the variables hold
+    function void apb_rise(real t);
+      edge_wait open_waits[$];
+      bit side_may;
+      bit side_must;
+      bit load_may;
+      bit load_must;
+      apb_edges++;
+      apb_rise_ns = t;
+      apb_edge_ns[apb_edges] = t;
+      if (apb_edge_ns.exists(apb_edges - 64))
+        apb_edge_ns.delete(apb_edges - 64);
+      if (busy_expected.exists(apb_edges - 64))
+        busy_expected.delete(apb_edges - 64);
+      foreach (apb_waits[k]) begin
+        apb_waits[k].on_edge(t, apb_edges);
+        if (!apb_waits[k].done())
+          open_waits.push_back(apb_waits[k]);
+      end
+      apb_waits = open_waits;
+
+      // the snapshots clear at the end of the first cycle of either reset on the APB side
+      if (snapshot_clear_next) begin
+        push_snapshot(t, t, 1, 1, 0);
+        sent_in = '1;
+        sent_out = '1;
+        snapshot_clear_next = 0;
+      end
+      if (snapshot_clear != null && snapshot_clear.done()) begin
+        push_snapshot(snapshot_clear.early_at, snapshot_clear.late_at, 1, 1, 0);
+        snapshot_clear = null;
+      end
+
+      // configuration sender
+      side_may = apb_rst_now || core_side_may;
+      side_must = apb_rst_now || core_side_must;
+      if (side_must)
+        snapshot_loose = 0;
+      if (side_may) begin
+        cfg_pending = 1;
+        cfg_flight = 0;
+      end else if (cfg_pending && cfg_flight == 0) begin
+        send_word(t);
+        cfg_pending = 0;
+        cfg_flight = 2;
+      end else if (cfg_flight > 0)
+        cfg_flight--;
+
+      // snapshot loads
+      load_may = 0;
+      load_must = 0;
+      if (snapshot_load != null && snapshot_load.early_done && snapshot_load.early_index == apb_edges)
+        load_may = 1;
+      if (snapshot_load != null && snapshot_load.done()) begin
+        load_may = 1;
+        load_must = snapshot_load.early_index == snapshot_load.late_index;
+        push_snapshot(snapshot_load.early_at, snapshot_load.late_at, 0, capture_first, capture_last);
+        snapshot_capture = clk_edge_wait(3, snapshot_load.early_at, snapshot_load.late_at);
+        snapshot_load = null;
+      end
+      snapshot_load_may = side_may || load_may || snapshot_loose || apb_edges < 4;
+      snapshot_load_must = (side_must || load_must) && apb_edges >= 4;
+      apb_rst_before = apb_rst_now;
+
+      // reset of the APB side in the next cycle
+      if (core_side_start != null) begin
+        if (core_side_start.early_done)
+          core_side_may = 1;
+        if (core_side_start.late_done) begin
+          core_side_must = 1;
+          core_side_start = null;
+        end
+      end
+      if (core_side_end != null) begin
+        if (core_side_end.early_done)
+          core_side_must = 0;
+        if (core_side_end.late_done) begin
+          core_side_may = 0;
+          core_side_ended = 1;
+          restart_unsure = core_side_end.early_index != core_side_end.late_index;
+          core_side_end = null;
+        end
+      end
+      if (apb_rst_count > 0) begin
+        apb_rst_count--;
+        if (apb_rst_count == 0) begin
+          apb_rst_now = apb_rst_target;
+          if (apb_rst_target)
+            snapshot_clear_next = 1;
+          else
+            snapshot_apb_restart = clk_edge_wait(4, t, t);
+        end
+      end
+
+      // CFG_BUSY in the next cycle, unknown while a core reset has not yet reached the APB side
+      if (core_side_may != core_side_must || (rst_n_level !== 1'b1 && !core_side_must))
+        busy_expected[apb_edges] = 2;
+      else
+        busy_expected[apb_edges] = (cfg_pending || cfg_flight > 0) ? 1 : 0;
+    endfunction
+
+    // a word leaves the APB side; it is lost while the core's reset has not reached the APB side
+    function void send_word(real t);
+      real early_ns;
+      int id;
+      early_ns = t;
+      if (core_restart) begin
+        if (!core_side_ended)
+          return;
+        core_restart = 0;
+        if (restart_unsure && apb_edge_ns.exists(apb_edges - 1))
+          early_ns = apb_edge_ns[apb_edges - 1];
+      end
+      id = model.push_word(sent_in, sent_out);
+      copy_waits.push_back(clk_edge_wait(3, early_ns, t));
+      copy_ids.push_back(id);
+      note($sformatf("configuration word %0d sent, in %h out %h", id, sent_in, sent_out));
+    endfunction
+
+    // status snapshots
+
+    function void push_snapshot(real early_ns, real late_ns, bit zero, longint first, longint last);
+      snapshot_load_t item;
+      item.early_ns = early_ns;
+      item.late_ns = late_ns;
+      item.zero = zero;
+      item.first = first;
+      item.last = last;
+      snapshots.push_back(item);
+      while (snapshots.size() > 12)
+        void'(snapshots.pop_front());
+    endfunction
+
+    // From a reset until the APB side restarts, the snapshot may hold zero or any status since the
+    // last capture that it may hold.
+    function void snapshot_reset();
+      longint first;
+      first = 0;
+      for (int k = snapshots.size() - 1; k >= 0; k--)
+        if (snapshots[k].first <= snapshots[k].last) begin
+          first = snapshots[k].first;
+          break;
+        end
+      push_snapshot(now_ns, now_ns, 1, first, NEVER);
+      snapshot_load = null;
+      snapshot_capture = null;
+      snapshot_loose = 1;
+    endfunction
+
+    // the first capture after both sides leave reset
+    function void snapshot_restart();
+      real early_ns;
+      real late_ns;
+      if (snapshot_core_waiting || snapshot_apb_waiting)
+        return;
+      early_ns = core_capture_ns;
+      late_ns = core_capture_ns;
+      capture_first = core_capture_cycle;
+      capture_last = core_capture_cycle;
+      if (last_apb_restart != null && last_apb_restart.late_at > late_ns) begin
+        early_ns = last_apb_restart.early_at;
+        late_ns = last_apb_restart.late_at;
+        capture_first = last_apb_restart.early_index - 1;
+        capture_last = last_apb_restart.late_index - 1;
+      end
+      snapshot_load = apb_edge_wait(3, early_ns, late_ns);
+      snapshot_capture = null;
+    endfunction
+
+    function bit snapshot_ok(snapshot_t which, logic [31:0] value);
+      real start_ns;
+      if (!apb_edge_ns.exists(apb_edges - 1))
+        return 1;
+      start_ns = apb_edge_ns[apb_edges - 1];
+      for (int k = snapshots.size() - 1; k >= 0; k--) begin
+        if (snapshots[k].early_ns > start_ns + TIE_NS)
+          continue;
+        if (snapshots[k].zero && value === '0)
+          return 1;
+        if (snapshots[k].first <= snapshots[k].last && model.status_held(which, value, snapshots[k].first, snapshots[k].last))
+          return 1;
+        if (snapshots[k].late_ns <= start_ns + TIE_NS)
+          return 0;
+      end
+      return 0;
     endfunction
 
     // test helpers

@@ -128,8 +128,14 @@ module xbar_tb;
     apb_pprot = pins.pprot;
   end
 
-  always @(posedge apb_clk)
+  always @(posedge apb_clk) begin
     bench.apb_tick();
+    bench.apb_rise($realtime);
+  end
+
+  // rising edges of clk time the crossings
+  always @(posedge clk)
+    bench.clk_rise($realtime);
 
   // helpers for the tests
 
@@ -559,7 +565,7 @@ module xbar_tb;
     // beyond the maximum on two outputs
     bench.extra_credits[11] = 1;
     bench.extra_credits[12] = 9;
-    cycles(int'($ceil(SNAPSHOT_WINDOW_NS / period_ns)) + 20);
+    cycles(int'($ceil(SNAPSHOT_LIMIT_NS / period_ns)) + 20);
     apb_read(ADDRESS_CREDIT_OVERFLOW, value);
     if (value !== 32'h0000_1800)
       bench.fail($sformatf("CREDIT_OVERFLOW reads %h, expected 00001800", value));
@@ -585,7 +591,7 @@ module xbar_tb;
     wait_ready();
     bench.uncovered[2][20] += 3;
     bench.uncovered[3][21] += 3;
-    cycles(int'($ceil(SNAPSHOT_WINDOW_NS / period_ns)) + 20);
+    cycles(int'($ceil(SNAPSHOT_LIMIT_NS / period_ns)) + 20);
     apb_read(ADDRESS_CREDIT_OVERFLOW, value);
     if (value !== '0)
       bench.fail($sformatf("CREDIT_OVERFLOW reads %h after a core reset", value));
@@ -646,7 +652,7 @@ module xbar_tb;
     end
     apb_write(ADDRESS_IN_ENABLE, 32'h00FF_FFFF);
     apb_write(ADDRESS_OUT_ENABLE, 32'h00FF_FFFF);
-    cycles(int'($ceil(CONFIG_WINDOW_NS / period_ns)) + 20);
+    cycles(int'($ceil(CONFIG_LIMIT_NS / period_ns)) + 20);
     apb_read(ADDRESS_STATUS, value);
     drain();
   endtask
@@ -860,6 +866,8 @@ module xbar_tb;
              bench.model.word_switches);
     $display("bench: wraps past two or more requests at %0d grant and %0d accept pointer positions",
              bench.model.wrap_positions(0), bench.model.wrap_positions(1));
+    foreach (bench.observers[k])
+      $display("bench: %s", bench.observers[k].summary());
     if (bench.grant_delay_max >= 0)
       $display("FIGURE grant_delay_cycles %0d", bench.grant_delay_max);
     if (bench.cut_through_max >= 0)

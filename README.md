@@ -75,10 +75,11 @@ Python 3. `build/` holds every result and is made anew by make.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: lock, testbench with coverage and mutants at both levels, the tile through placement with its gate and equivalence check, early sign-off of both levels, and the floorplan check with its failing case |
+| `make check` | the test command: lock, testbench with coverage and mutants at both levels, the clock gate check in the four-state simulator with its failing case, the tile through placement with its gate and equivalence check, early sign-off of both levels, and the floorplan check with its failing case |
 | `make` | both levels from RTL to GDS, with the hand-off views in `build/tile/handoff/` and `build/core/handoff/` |
 | `make signoff` | `make`, then the whole sign-off of the tile and the top, then the own checks |
 | `make sim` | every testbench run in Verilator and in the four-state simulator |
+| `make sim-clock-gates` | every testbench run in both simulators with a probe on each clock gate, which holds every gate to the edges that the specification's clock gating rules allow; `make sim-clock-gates-bad` must fail on a copy of the RTL whose tile root gate never closes |
 | `make checks` | the own checks: four-state start, scan shift, flat timing, power ratios, Vt share and clock figures, drop maps, full-load drop at 1.25 times |
 | `make compare-views`, `make cell-kinds`, `make worst-paths` | the top's timing views against flat timing, the cells by kind, and the worst paths of each level |
 
