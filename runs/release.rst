@@ -1,10 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``3844f98``. ``make signoff`` ran on a fresh clone with an empty ``build/`` at
-that commit (``SIGNOFF_FLAGS=--record``, 8 layout threads, 58 minutes), and ``signoff run --release``
-then ran at both levels on the same build. Every verdict was SIGNOFF PASS and every own check passed,
-with an empty pending list.
+Release 1.0 is commit ``57e2786``. ``make signoff`` ran on a fresh clone with an empty ``build/`` at
+that commit (``SIGNOFF_FLAGS=--record``, 8 layout threads), and ``signoff run --release`` then ran at
+both levels on the same build. Every verdict was SIGNOFF PASS and every own check passed, with an empty
+pending list. An earlier clean build and release run at ``3844f98``, before the testbench gaps were
+closed (run records, Testbench gaps closed), had given the same verdicts and the same layout figures.
 
 Views of the tiles with scan_en
 -------------------------------
@@ -60,52 +61,49 @@ placed cells                             19,307          29,415
 die area                                 6,802 um2       75,286 um2
 DRC violations, LVS                      0, pass         0, pass
 static drop, sign-off's activity         0.19%           0.65%
-mutants caught, all and control          100%, 90%       93%, 85%
+mutants caught, all and control          100%, 90%       97%, 85%
 link rate, cut-through, grant delay      100%, 4, 7      100%, 4, 7
 =======================================  ==============  ==============
 
-The mutant runs left these survivors, none of which a port shows:
+The mutant runs of the release left these survivors, none of which a port shows:
 
 ::
 
    survivor 100 (control): rtl/xbar_tile.sv:48: rst_q stuck at 1 in 'in_enable[i] | rst_q', in the logic of g_link[2].u_link_gate.enable
    survivor 106 (control): rtl/xbar_tile_row.sv:40: g_row[4].u_row.sel_valid stuck at 1 in 'sel_valid | xbar_valid_q', in the logic of g_row[4].u_row.u_row_gate.enable
    survivor 4 (all): rtl/clock_gate.sv:8: u_tile[7].u_slice.g_row[23].u_row.u_row_gate.enable stuck at 1 at pin ENA of u_tile[7].u_slice.g_row[23].u_row.u_row_gate.u_icg
-   survivor 8 (all): rtl/xbar_status_snapshot.sv:73: u_apb.u_cfg_mirror.apb_side_rst stuck at 1 in 'load | apb_side_rst', in the logic of u_apb.u_status_snapshot.snap_enable
    survivor 98 (control): rtl/xbar_tile_row.sv:124: bit 3 of the value after 'nibble_count <= '0;' inverted, in the logic of u_tile[5].u_slice.g_row[11].u_row.nibble_count
    survivor 103 (control): rtl/xbar_scheduler.sv:76: '|credit_pulse' stuck at 1, in the logic of u_scheduler.state_enable
    survivor 111 (control): rtl/xbar_tile_row.sv:75: u_tile[5].u_slice.rst_q stuck at 0 in '(xbar_valid_q && write_pointer == POINTER_BITS'(e)) | rst', in the logic of u_tile[5].u_slice.g_row[2].u_row.g_entry[1].u_entry_gate.enable
 
-Survivors 4, 100 and 106 hold a clock gate open in cycles where its registers load the values they
-already hold, and survivor 8 loads the status snapshot on every APB edge instead of on the synchronized
-request, which gives values that a read cannot tell from those of a correct load. These four are the
-weaknesses that the first pass listed. Survivors 98, 103 and 111 were not analysed for this record.
-All seven stand as listed misses of the testbench (`Open weaknesses`_).
+Top mutant 8, the status snapshot loaded on every APB edge, is now caught by the testbench's exact
+snapshot timing. The five gate survivors (4, 100, 103, 106, 111) change only which edges a clock gate
+passes, which no port shows and the sign-off's testbench may not look for inside the design. The
+project's own clock gate check (``make sim-clock-gates``) fails on each of them, applied by hand to a copy
+of the RTL, as the record Testbench gaps closed gives. Survivor 98 is no gate, and that record gives
+why no port shows it.
 
 Own checks
 ----------
 
 ::
 
-   XSTATE PASS rtl: no control output or eg_data bit unknown after the resets, 3976 clk cycles in runs workload, resets
-   XSTATE PASS netlists: no control output or eg_data bit unknown after the resets, 3976 clk cycles in runs workload, resets
+   XSTATE PASS rtl: no control output or eg_data bit unknown after the resets, 3949 clk cycles in runs workload, resets
+   XSTATE PASS netlists: no control output or eg_data bit unknown after the resets, 3949 clk cycles in runs workload, resets
    SCAN PASS core: 36 chains shifted, 239 to 1597 flip-flops, 54453 of 54453 scan flip-flops
    FLAT TIMING PASS top-with-tiles: setup WNS 74.4 ps (func ss), TNS 0.0 ps; hold WNS 7.1 ps (func ff), TNS 0.0 ps; 6 runs
-   POWER PASS top-with-tiles: full 54.59 mW, idle 2.43 mW (4.5%, limit 15%), load25 19.39 mW (35.5%, limit 40%), seed 1; over seeds 1 2 3: idle 4.4 to 4.5%, load25 35.5 to 36.0%
+   POWER PASS top-with-tiles: full 54.59 mW, idle 2.43 mW (4.5%, limit 15%), load25 19.39 mW (35.5%, limit 40%), seed 1; over seeds 1 2 3: idle 4.5 to 4.5%, load25 35.5 to 36.0%
    PHYSICAL PASS both-levels: SLVT 1.3% of 183871 instances with 8 tiles (limit 25%)
    IR MAP PASS xbar_core: VDD 2.93 mV (0.47%), VSS 4.11 mV (0.65%) over 1130954 nodes
-   DROP PASS check-drop: VDD 3.65 mV (0.58%), VSS 3.68 mV (0.58%) at 68.23 mW, 1.25 x full load, limit 18.90 mV (3% of 630 mV)
+   DROP PASS check-drop: VDD 3.65 mV (0.58%), VSS 3.68 mV (0.58%) at 68.24 mW, 1.25 x full load, limit 18.90 mV (3% of 630 mV)
    VIEWS PASS 34 ports at SS, FF within 8.0 ps of flat timing
    VIEWS PASS build/core/abstract/xbar_core.lef: 3263 signal pins on M4, 36 bumps, 127.44 by 590.76 um
 
 Open weaknesses
 ---------------
 
-- The mutant survivors above. The testbench observes the ports alone, so a clock gate that opens in a
-  cycle where its registers hold their values, or a snapshot taken early, is visible only to the power
-  check.
-- The testbench bounds the crossing latencies (a configuration word in use, a snapshot's age,
-  ``core_ready`` after reset) by windows of 150 ns rather than exact cycles.
+- The six mutant survivors above stand as listed misses of the sign-off's testbench. Five are caught only
+  by the own clock gate check, which covers the functional mode with ``scan_en`` low.
 - The power figures leave out glitch power.
 - The sign-off's DRC ran on a sample of windows (36 of 72 in the tile, 156 of 780 at the top).
 

@@ -27,6 +27,10 @@ clean build, recorded       3844f98  tile   GDS, SIGNOFF PASS    +71.9     0    
 clean build, recorded       3844f98  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.0`_
 release                     3844f98  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Release 1.0`_
 release                     3844f98  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.0`_
+clean build, recorded       57e2786  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Release 1.0`_
+clean build, recorded       57e2786  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.0`_
+release                     57e2786  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Release 1.0`_
+release                     57e2786  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.0`_
 ==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
 
 Runs of the testbench alone, which changed no layout, are recorded in `Testbench gaps closed`_.

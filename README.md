@@ -17,17 +17,16 @@ in `doc/design_review.rst`. `runs/` holds the table of layout runs and their rec
 
 ## Status
 
-Both levels are routed to GDS at full size. `make signoff` from an empty `build/` at commit `3844f98`
+Both levels are routed to GDS at full size. `make signoff` from an empty `build/` at commit `57e2786`
 gave SIGNOFF PASS for the tile and for the top, whose verdict includes the tile's, and both runs are
 recorded in `runs/signoff.csv`. Every own check of that build passed: four-state start, scan shift through
 all 36 chains, flat timing of the top with its tiles at SS, TT and FF in both modes, power ratios over
 three seeds, SLVT share, utilization, clock figures, the drop maps, the full-load drop at 1.25 times
 full-load power, the top's timing views against flat timing and its LEF against the layout. The design is
-signed off on that build, and `signoff/pending` is empty. Release 1.0 is commit `3844f98`: `signoff run
+signed off on that build, and `signoff/pending` is empty. Release 1.0 is commit `57e2786`: `signoff run
 --release` gave SIGNOFF PASS at both levels on that build (run records, Release 1.0). The RTL is frozen at
-commit `9238c7d`. Still open are the testbench's listed misses: seven mutant survivors that no port
-shows, and crossing latencies bounded by 150 ns windows rather than exact cycles (run records, Release
-1.0, Open weaknesses).
+commit `9238c7d`. Still open are the testbench's listed misses: six mutant survivors that no port
+shows, five of them caught by the own clock gate check (run records, Release 1.0, Open weaknesses).
 
 The requirements' estimate of about 241,000 instances assumed 28,000 a tile. At the largest buffer
 depth (28 beats) a tile has 19,307 placed cells and the top 29,415, so the block has 183,871. The
@@ -35,7 +34,7 @@ specification's planned sizes were corrected to these counts, and nothing was ad
 
 ## Targets and results
 
-Figures are from the clean build at commit `3844f98`: the whole sign-off runs (`make signoff`, which runs
+Figures are from the clean build at commit `57e2786`: the whole sign-off runs (`make signoff`, which runs
 `signoff run signoff/NAME.toml --record`), the project's own checks of the same build (`make checks`), and
 the testbench's runs within the sign-off.
 
@@ -56,15 +55,15 @@ the testbench's runs within the sign-off.
 | routing layers | M6, M7 | M6 | M7, supply M9 | sign-off |
 | static drop at full load, sign-off's activity | 0.6% tile, 1.8% top | 0.19% | 0.65% | sign-off |
 | static drop at 1.25 times full load, tile added to top | 3% each rail | | VDD 0.58%, VSS 0.58% (3.65 and 3.68 mV at 68.2 mW; top 3.23 and 3.16 mV, tile 1.78 and 1.84 mV) | own check |
-| full-load power, SS | | | 54.59 mW (54.59 to 54.71 over seeds 1 to 3) | own check |
-| idle power over full load | 15% | | 4.5% (2.43 mW); 4.4 to 4.5% over seeds 1 to 3 | own check |
+| full-load power, SS | | | 54.59 mW (54.59 to 54.62 over seeds 1 to 3) | own check |
+| idle power over full load | 15% | | 4.5% (2.43 mW); 4.5% over seeds 1 to 3 | own check |
 | 25% load power over full load | 40% | | 35.5% (19.39 mW); 35.5 to 36.0% over seeds 1 to 3 | own check |
 | link rate | at least 99% | | 100% | testbench |
 | cut-through, west to east pins | 6 cycles | | 4 | testbench |
 | grant delay | 9 cycles | | 7 | testbench |
 | DRC, LVS | no class beyond a stock block's | 0, pass | 0, pass | sign-off |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off |
-| mutants caught, all and control | 85%, 70% | 100%, 90% | 93%, 85% | sign-off |
+| mutants caught, all and control | 85%, 70% | 100%, 90% | 97%, 85% | sign-off |
 | placed instances | 19,307 and 29,415 planned | 19,307 | 29,415 | sign-off |
 
 ## Building and testing
