@@ -99,6 +99,26 @@ Own checks
    VIEWS PASS 34 ports at SS, FF within 8.0 ps of flat timing
    VIEWS PASS build/core/abstract/xbar_core.lef: 3263 signal pins on M4, 36 bumps, 127.44 by 590.76 um
 
+Repeat on a new machine
+-----------------------
+
+``make signoff`` ran again from an empty ``build/`` at commit ``1c89dac``, whose design files are those
+of ``57e2786``, on a newly installed machine with the same tool versions and a later revision of the
+sign-off command (8 layout threads, not recorded). Both verdicts were SIGNOFF PASS, the ``record`` check
+found every main figure within 2% of ``runs/signoff.csv``, and every own check passed with the figures
+above, to the last digit given:
+
+::
+
+   SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xbar_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLAT TIMING PASS top-with-tiles: setup WNS 74.4 ps (func ss), TNS 0.0 ps; hold WNS 7.1 ps (func ff), TNS 0.0 ps; 6 runs
+   VIEWS PASS 34 ports at SS, FF within 8.0 ps of flat timing
+
+The tiles' and the top's timing views are written one corner a session, from the routed layout with only
+that corner's libraries loaded, so the fast views carry the fast clock-to-output; the views comparison
+above holds them against flat timing at SS and FF.
+
 Open weaknesses
 ---------------
 

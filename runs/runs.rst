@@ -31,6 +31,8 @@ clean build, recorded       57e2786  tile   GDS, SIGNOFF PASS    +71.9     0    
 clean build, recorded       57e2786  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.0`_
 release                     57e2786  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Release 1.0`_
 release                     57e2786  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.0`_
+clean build, repeat         1c89dac  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Release 1.0`_
+clean build, repeat         1c89dac  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.0`_
 ==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
 
 Runs of the testbench alone, which changed no layout, are recorded in `Testbench gaps closed`_.
