@@ -1,0 +1,208 @@
+include = "signoff/xbar_core.limits.toml"
+design = "designs/xbar_core_eco.json"
+
+[files]
+synth = "build/eco/synth.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# the ECO against the routed top of release 1.0, whose every kept cell stays in place
+[frozen]
+start = "build/core/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_core.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_core.shift.sdc"]
+
+[[macro]]
+name = "xbar_tile"
+lef = "build/tile/abstract/xbar_tile.lef"
+gds = "build/tile/final.gds"
+lib = { slow = "build/tile/abstract/xbar_tile_ss.lib", typical = "build/tile/abstract/xbar_tile_tt.lib", fast = "build/tile/abstract/xbar_tile_ff.lib" }
+
+# budgets the specification leaves to the implementation
+[[timing.port]]
+name = "core_ready"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.45]
+
+# the shift mode keeps the functional port budgets
+[[timing.port]]
+name = "ig_req*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "ig_data*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "eg_credit*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "ig_grant*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ig_frame"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "eg_data*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "eg_valid*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "eg_first*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
+
+# inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb[3]", "apb_pwdata[24]", "apb_pwdata[25]",
+  "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register block decodes PADDR[11:2] and accepts PPROT without using it, and its writable registers hold 24 bits, so byte lane 3 of PWDATA and PSTRB is ignored"
+
+# crossings between clk and apb_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb.u_apb_reset_sync.stage1"]
+modes = ["func"]
+reason = "the APB reset pin is asynchronous and enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.q", "u_apb.u_apb_reset_sync.q"]
+modes = ["func"]
+reason = "each domain's synchronous reset reaches the other domain through a two-flop synchronizer, so that both sides of every handshake restart when either domain resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_cfg_mirror.request", "u_apb.u_cfg_mirror.ack", "u_apb.u_status_snapshot.request", "u_apb.u_status_snapshot.ack"]
+reason = "request and acknowledge toggles of the configuration mirror and the status snapshot, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_cfg_mirror.word"]
+to = ["u_apb.u_cfg_mirror.cfg_in_enable", "u_apb.u_cfg_mirror.cfg_out_enable"]
+reason = "the configuration word is held from before its request toggle leaves until the acknowledge returns, and the core loads it under a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_status_snapshot.hold"]
+to = ["u_apb.u_status_snapshot.snap_ready", "u_apb.u_status_snapshot.snap_cell_count", "u_apb.u_status_snapshot.snap_credit_overflow"]
+reason = "the status word is held from before its request toggle leaves until the acknowledge returns, and the APB side loads it under a clock gate enabled by the synchronized request"
+
+# the size of the ECO: one gate for each of the 49 registers whose next state changed and one buffer
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the 49 data nets that lose their register, the 50 outputs of the new cells, and the two existing
+# nets that feed them
+[[goal]]
+figure = "nets_rerouted"
+max = 101
+
+# timing against release 1.0, whose figures runs/signoff.csv records, less 1 ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0827
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.0184
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min = 0.3668
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.0123
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.4084
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0029
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 4.7662
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.0184
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min = 4.8357
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.0123
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 4.8751
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0029
