@@ -4,8 +4,11 @@ Pakokku-XBAR design review
 The plan of Pakokku-XBAR, a 24-link cell switch of eight bit-sliced tiles with a three-iteration iSLIP
 matcher and a select broadcast in a central band, was reviewed before design work by working concrete
 cases through it. Each fault below was shown with its failing case and is fixed in the specification.
-Rows 1 to 9 come from the first review and rows 10 to 13 from a second one. The runs are the
-testbench's, named by their ``+test=`` plusarg.
+Rows 1 to 9 come from the first review and rows 10 to 13 from a second one. Release 1.1, whose link
+enables reset to 0 and which is made as an ECO on the routed top of release 1.0, was reviewed in the same
+way against the plan's section on that release, by one reviewer who worked cases through the change, and
+gave rows 14 to 18. The runs are the testbench's, named by their ``+test=`` plusarg, and those of rows 14
+to 18 are runs of the patched testbench.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +113,49 @@ testbench's, named by their ``+test=`` plusarg.
      - serious
      - ``ig_grant_valid`` is a one-cycle pulse in cycle 7, and ``ig_grant_port`` holds for 8 cycles.
      - the grant pulse assertion in every run
+   * - 14
+     - The change was first stated as leaving every link disabled after either reset. The enables reset
+       only with the APB block, so after a core reset alone the APB side sends the written word again and
+       ``core_ready`` rises with every written link enabled.
+     - serious
+     - The outcome is stated for each reset. An APB reset, alone or with the core, clears both enables,
+       and the core's copy disables every link from the first cycle 0 in which it holds the word of reset
+       values. A core reset alone restores the written enables as ``core_ready`` rises.
+     - ``resets`` and ``reset_crossing``, with each reset alone and both, the enables read back and the
+       grants judged at the exact cycle
+   * - 15
+     - With the links reset to 0 the reset and crossing runs judged nothing. After an APB reset no input
+       was enabled, so every candidate word of the crossing loops gave no grant and the model agreed, and
+       the reset of both domains together met an idle core.
+     - serious
+     - The testbench writes the enables again after each APB reset, the crossing runs write words that
+       differ from the reset word at the ports, and traffic is restarted before each reset that must
+       meet it.
+     - ``resets``, ``reset_drain`` and ``reset_crossing``, and the mutant run of the patched RTL
+   * - 16
+     - Synthesis names a register by its reset value (``$_SDFFE_PP1P_`` becomes ``$_SDFFE_PP0P_``), so a
+       match by name or by function reads 48 registers removed and 48 added. Applied as read, the ECO
+       swaps 48 scan flip-flops for plain ones, breaks chain 35 and changes the sinks of the clock tree.
+     - serious
+     - Registers are paired by their RTL names with the suffix stripped, and every placed register keeps
+       its instance, name, scan connection and clock.
+     - the ECO sign-off's frozen check of the clock tree and placement, the scan shift check through
+       every chain (chain 35 included), and equivalence with the patched RTL
+   * - 17
+     - Rebuilding the 48 enable cones removes at least 96 placed cells, an AO32 and an inverter for each
+       register. That fails the frozen placement and makes the ECO about 200 cells instead of about 50.
+     - serious
+     - The new next state is the old one ANDed with the inverse of the APB reset, which already exists,
+       so one AND2 per register goes in front of its D pin, with a buffer for the 48 new loads. About 50
+       cells are added and none is removed or moved.
+     - the ECO's goals on cells added, removed and moved, and the frozen placement check
+   * - 18
+     - A driver written for release 1.0 reads the same ``ID``, writes no enables, and sees no grant on a
+       release 1.1 core, with nothing to tell it why.
+     - minor
+     - ``ID`` bits [15:8] carry the revision, 1 in release 1.1, and the integration notes require the
+       enables to be written after every APB reset in every release.
+     - ``apb``, which reads ``ID``
 
 Cases that held in the first review: one cell takes 4 cycles from the west to the east pins, permutation
 traffic at line rate keeps every output eligible, a saturated output sustains line rate at 20 and 24
@@ -118,3 +164,6 @@ nibble widths, the lockstep of the eight tiles, the pin counts of the tile and b
 signals on M7 over the tiles, and the broadcast to the farthest tile in about 300 ps of 700. The
 ``clk_en`` path into a tile's root gate had an estimated 100 to 170 ps of slack inside the tile; the
 tile's sign-off, with its tree built, gives it 144 ps at SS.
+
+The review of release 1.1 also noted that the ECO's new cells lie on paths of a top that holds by only a
+few picoseconds at FF, so setup and hold are checked and repaired on every touched path.

@@ -99,13 +99,23 @@ from the longest chain of synchronizers that a reset must clear, 44.4 ns for ``r
 At power-up both resets are held low until both clocks run. ``core_ready`` rises no later than 6
 ``apb_clk`` periods after the later of the two releases, once the core has the configuration. Enable
 registers written before the core leaves reset take effect when it does, because the APB block sends the
-whole configuration each time the core leaves reset. A reset of the APB block alone returns the enables
-to their reset values (all links enabled) and leaves traffic running. A reset of the core alone keeps the
-APB registers and the APB port working.
+whole configuration each time the core leaves reset. A reset of the APB block alone returns both enables
+to 0. Traffic runs on with the core's copy until the word of reset values reaches it, after which no link
+is granted until the enables are written again, and cells already granted are delivered. A reset of the
+core alone keeps the APB registers and the APB port working, and the core takes the written enables again
+one cycle before ``core_ready`` rises.
 
 The ingress and egress blocks start on ``core_ready``. The egress announces its slots from the first
 cycle with ``core_ready`` high. The ingress sees the first ``ig_frame`` one cycle after ``core_ready``
 rises.
+
+Software must write ``IN_ENABLE`` and ``OUT_ENABLE`` after every APB reset, in every release. Release 1.1
+resets both to 0 and grants nothing until they are written, so that the chip can enable each link once
+its ingress and egress blocks are out of reset and its serial link has trained. A link granted before its
+ingress block launches cells sends whatever the pins carry to its egress and spends a credit. Release 1.0
+resets both to every link enabled, so an APB reset there enables links that software had left disabled.
+A driver tells the releases apart by bits [15:8] of ``ID``, which read 0 in release 1.0 and 1 in release
+1.1 (``0x5842_0018`` and ``0x5842_0118``).
 
 Both reset pins may change at any time, since each reaches only the first stage of its synchronizer. The
 block's constraints bound the path from ``rst_n`` to that stage to one ``clk`` period and the path from
@@ -428,6 +438,8 @@ What the integrator must hold
 
 - Both resets low for at least 60 ns with both clocks running, and each reset pin timed to one period of
   its clock with no hold requirement.
+- ``IN_ENABLE`` and ``OUT_ENABLE`` written after every APB reset, each link once its ingress and egress
+  blocks are ready.
 - Requests presented in the cycle of ``ig_frame``, each bit for a cell that no earlier grant covers.
 - One cell launched for each grant pulse, beat 0 four cycles after the pulse, beats in consecutive
   cycles.

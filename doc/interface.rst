@@ -5,7 +5,8 @@ Pakokku-XBAR interface specification
 east. Every 8 cycles it samples a request bitmap from each ingress link, grants at most one output to
 each link and at most one link to each output, and receives each granted cell as eight 64-bit beats.
 It sends each cell to its egress link as 16 cycles of 4 bits per tile, once the egress has returned a
-credit for it. An APB4 slave on its own clock holds the link enables and the status.
+credit for it. An APB4 slave on its own clock holds the link enables and the status. This specification
+describes release 1.1, in which every link is disabled after an APB reset until software enables it.
 
 The ingress, egress and scan ports are synchronous to ``clk``. The APB ports are synchronous to
 ``apb_clk``, which is asynchronous to ``clk``. Every functional input is sampled by a flip-flop with no
@@ -193,9 +194,10 @@ Configuration
 -------------
 
 ``IN_ENABLE[i]`` allows input link ``i`` to be granted, and ``OUT_ENABLE[j]`` allows output link ``j`` to
-be granted. The core works with its own copy of both registers. After a core reset the copy is invalid,
-every link counts as disabled and ``core_ready`` is low. The copy becomes valid with the first
-configuration word that arrives after the core's reset, and ``core_ready`` rises in the next cycle.
+be granted. Both registers reset to 0 with the APB block and keep their values through a core reset. The
+core works with its own copy of both registers. After a core reset the copy is invalid, every link counts
+as disabled and ``core_ready`` is low. The copy becomes valid with the first configuration word that
+arrives after the core's reset, and ``core_ready`` rises in the next cycle.
 
 The APB side sends the whole word {``OUT_ENABLE``, ``IN_ENABLE``} after every write to either register,
 even one with ``PSTRB`` = 0, and each time its side of the crossing leaves reset. A word leaves at a rising
@@ -207,12 +209,69 @@ edge of ``apb_clk``:
 - in either case no earlier than three ``apb_clk`` cycles after the previous word left, so that a write
   made while a word is unacknowledged is sent then.
 
+A word carries the registers as they are in the cycle that ends at the edge at which it leaves. A write
+that takes effect at that same edge is not in the word and leaves with the next one. While the core is
+out of reset the acknowledgement returns within three ``apb_clk`` cycles, so a word that waits leaves
+exactly at the third rising edge of ``apb_clk`` after the previous one.
+
 The core's copy takes the word at the third rising edge of ``clk`` after the edge at which it left, and a
 change applies from the first cycle 0 in which the copy holds it. After several writes in quick
 succession the copy may skip intermediate values and ends at the last one. A word that leaves after
 ``rst_n`` falls and before the core's reset reaches the APB side is lost, and the word sent after that
-reset takes its place. Cells already granted are launched, switched and drained as usual, and a disabled
-output still drains what it holds and counts its credits.
+reset takes its place. A word that leaves at or before the second rising edge of ``apb_clk`` after
+``apb_rst_n`` falls is still taken by the copy, and the word of reset values follows it. Cells already
+granted are launched, switched and drained as usual, and a disabled output still drains what it holds and
+counts its credits.
+
+After a reset
+~~~~~~~~~~~~~
+
+Let ``W`` be the edge at which the first word after a reset leaves, the third rising edge of ``apb_clk``
+after ``apb_rst_n`` rises or after the core leaves reset, whichever is later. The core leaves reset at the
+second rising edge of ``clk`` after ``rst_n`` rises.
+
+=================  =========================  ==================================================
+Reset              Enable registers           Core's copy
+=================  =========================  ==================================================
+APB alone          0 from the third rising    keeps its word until it takes the word of reset
+                   edge of ``apb_clk`` after  values at the third rising edge of ``clk`` after
+                   ``apb_rst_n`` falls        ``W``, and ``core_ready`` stays high. From the
+                                              first cycle 0 in which it holds that word no link
+                                              is granted until the enables are written.
+core alone         keep their values          invalid and 0 from the third rising edge of
+                                              ``clk`` after ``rst_n`` falls, until it takes the
+                                              written values at the third rising edge of ``clk``
+                                              after ``W``. ``core_ready`` rises one cycle later.
+both               0                          as for the core alone, with the reset values.
+                                              ``core_ready`` rises with every link disabled,
+                                              and frames run without a grant until the enables
+                                              are written.
+=================  =========================  ==================================================
+
+A write to ``IN_ENABLE`` or ``OUT_ENABLE`` can meet the first word after a reset. In the cases below its
+setup phase (T1, see `APB transfers`_) is in the first ``apb_clk`` cycle after the reset pin rises, or
+after both pins rise for the resets together. Let ``a1``, ``a2`` and so on be the rising edges of
+``apb_clk`` after that rise, so that T1 runs from ``a1`` to ``a2``. In every case the transfer has one
+wait state, the register takes the write at ``a3``, and ``PREADY`` is high from ``a3`` to ``a4``. ``W`` is
+``a3`` after an APB reset alone. After a core reset, alone or with the APB reset, ``W`` is ``a3`` when the
+core leaves reset before ``a1``, and ``a4`` otherwise. The copy takes each word at the third rising edge of
+``clk`` after it leaves.
+
+- APB reset alone. The word of reset values leaves at ``a3`` without the write, and every link is
+  disabled from the first cycle 0 in which the copy holds it. The word with the write leaves at ``a6``.
+- Core reset alone, ``W`` = ``a3``. The first word carries the values written before the reset, and
+  ``core_ready`` rises with them at the fourth rising edge of ``clk`` after ``a3``. The word with the
+  write leaves at ``a6``.
+- Core reset alone, ``W`` = ``a4``. The first word carries the write, and ``core_ready`` rises with it at
+  the fourth rising edge of ``clk`` after ``a4``.
+- Both together, ``W`` = ``a3``. The first word carries 0 in both registers, and ``core_ready`` rises at
+  the fourth rising edge of ``clk`` after ``a3`` with every link disabled. The word with the write leaves
+  at ``a6``.
+- Both together, ``W`` = ``a4``. The first word carries the write and 0 in the other register, and
+  ``core_ready`` rises with it at the fourth rising edge of ``clk`` after ``a4``.
+
+After an APB reset the register that was not written stays 0, so no link is granted until it is written
+as well.
 
 APB transfers
 -------------
@@ -242,15 +301,19 @@ Registers
 =======  ===================  ======  ===============  ==============================================
 Offset   Name                 Access  Reset            Fields
 =======  ===================  ======  ===============  ==============================================
-0x000    ``ID``               RO      ``0x5842_0018``  "XB" and the link count
-0x004    ``IN_ENABLE``        RW      ``0x00FF_FFFF``  ``[23:0]`` input link ``i`` may be granted
-0x008    ``OUT_ENABLE``       RW      ``0x00FF_FFFF``  ``[23:0]`` output link ``j`` may be granted
+0x000    ``ID``               RO      ``0x5842_0118``  ``[31:16]`` "XB", ``[15:8]`` revision (1),
+                                                       ``[7:0]`` link count (24)
+0x004    ``IN_ENABLE``        RW      0                ``[23:0]`` input link ``i`` may be granted
+0x008    ``OUT_ENABLE``       RW      0                ``[23:0]`` output link ``j`` may be granted
 0x00C    ``STATUS``           RO      ``0x0000_0002``  ``[0]`` ``READY``, ``[1]`` ``CFG_BUSY``
 0x010    ``CELL_COUNT``       RO      0                cells matched since the core's reset, modulo
                                                        2\ :sup:`32`
 0x014    ``CREDIT_OVERFLOW``  RO      0                ``[23:0]`` a credit pulse of link ``j`` was
                                                        dropped at the maximum
 =======  ===================  ======  ===============  ==============================================
+
+Release 1.0 reset both enable registers to ``0x00FF_FFFF``, which enabled every link with the first
+word after an APB reset, and its ``ID`` reads ``0x5842_0018`` (revision 0).
 
 Bits not listed read 0, and writes to them are ignored. ``PSTRB[0]`` to ``PSTRB[2]`` select bits
 ``[7:0]``, ``[15:8]`` and ``[23:16]`` of a write to ``IN_ENABLE`` or ``OUT_ENABLE``, and ``PSTRB[3]``
@@ -297,7 +360,8 @@ Event                          Seen at the ports
                                first configuration word leaves the APB side, one cycle after the
                                copy takes it (see `Configuration`_), which is less than 6
                                ``apb_clk`` periods after the later of ``rst_n`` and ``apb_rst_n``
-                               rising. ``ig_frame`` follows in the next cycle.
+                               rising. ``ig_frame`` follows in the next cycle. After a core
+                               reset alone the word carries the enables as they were written.
 ``apb_rst_n`` falls            From the third rising edge of ``apb_clk``: ``PREADY``, ``PSLVERR`` and
                                ``PRDATA`` 0, and the registers at their reset values. The core keeps
                                switching with its copy and ``core_ready`` stays high.
@@ -307,8 +371,12 @@ Event                          Seen at the ports
                                A transfer whose T1 is in the first cycle after ``apb_rst_n`` rises
                                completes with one wait state. A transfer held through the reset has
                                ``PREADY`` high in the second cycle out of reset. The word of reset
-                               values leaves at the third rising edge of ``apb_clk`` after the rise.
-both                           As ``rst_n``, with the APB registers at their reset values.
+                               values leaves at the third rising edge of ``apb_clk`` after the rise,
+                               and the copy takes it at the third rising edge of ``clk`` after that.
+                               From the first cycle 0 in which the copy holds it no link is granted
+                               until the enables are written (see `After a reset`_).
+both                           As ``rst_n``, with the APB registers at their reset values, so
+                               ``core_ready`` rises with every link disabled.
 =============================  ====================================================================
 
 Where requests meet
@@ -346,6 +414,30 @@ credit pulses not counted by `Credits`_            ignored, including those befo
 a core reset during a cell                         the cell is cut short, ``eg_valid`` falls, and the
                                                    link's credits are lost with the count
 an APB transfer during an APB reset                held with ``PREADY`` low and answered after it
+a write that takes effect at the edge at which a   not in that word, and sent with the next word,
+configuration word leaves                          three ``apb_clk`` cycles later while the core is
+                                                   out of reset
+a word that leaves before ``apb_rst_n`` falls or   taken by the copy, and followed by the word of
+at the first or second rising edge of ``apb_clk``  reset values
+after the fall
+an APB reset alone during traffic                  grants go on with the old copy until the first
+                                                   cycle 0 in which the copy holds the word of reset
+                                                   values, which leaves at the third rising edge of
+                                                   ``apb_clk`` after ``apb_rst_n`` rises and arrives
+                                                   at the third rising edge of ``clk`` after that.
+                                                   Cells granted before are delivered.
+an enable write with T1 in the first ``apb_clk``   taken at ``a3``. The word of reset values leaves
+cycle after ``apb_rst_n`` rises                    at ``a3`` without it, and the write leaves at
+                                                   ``a6`` (see `After a reset`_)
+an enable write with T1 in the first ``apb_clk``   taken at ``a3``. The first word leaves at ``a3``
+cycle after ``rst_n`` rises                        with the older values when the core leaves reset
+                                                   before ``a1``, and the write follows at ``a6``.
+                                                   Otherwise it leaves at ``a4`` with the write.
+an enable write with T1 in the first ``apb_clk``   taken at ``a3``. The first word leaves at ``a3``
+cycle after both reset pins rise together          with 0 in both registers when the core leaves
+                                                   reset before ``a1``, and the write follows at
+                                                   ``a6``. Otherwise it leaves at ``a4`` with the
+                                                   write and 0 in the other register.
 =================================================  ===================================================
 
 Testbench figures

@@ -301,7 +301,8 @@ status snapshots read zero until the core sends new ones.
 
 An APB reset alone returns the APB registers to their reset values and restarts both sides of both
 crossings. The core keeps switching with its copy of the configuration until the word of reset values
-arrives, and ``core_ready`` stays high. With both resets together the result is that of the core reset
+arrives, and ``core_ready`` stays high. In release 1.1 that word disables every link, so no link is
+granted from the first frame that starts with it until the enables are written again. With both resets together the result is that of the core reset
 with the APB registers at their reset values.
 
 The minimum length of each reset follows from the chain of synchronizers that must have emptied before
@@ -914,3 +915,57 @@ top                                  3,373       16     17,368     29,415
 The gates are clock gates. One beat of depth adds 192 flip-flops and 24 gates to a tile. The broadcast's
 two launch sets are equal and both are counted. The block holds 8 times 19,307 plus 29,415, that is
 183,871 placed instances, against about 241,000 in the Pakokku-XBAR requirements.
+
+Release 1.1
+-----------
+
+Release 1.0 brought every link up enabled, because ``IN_ENABLE`` and ``OUT_ENABLE`` reset to all ones. A
+chip enables its links one at a time, as each ingress and egress block leaves reset and its serial link
+trains, and a link granted before its ingress block launches cells sends a cell of stale data to its
+egress and spends a credit. Release 1.1 resets both registers to 0 and reads 1 in bits [15:8] of ``ID``.
+Nothing else changes at the ports. The change reaches the core through the configuration mirror as any
+write does, so the core's copy disables every link once it holds the word of reset values, and a core
+reset alone still restores the written enables.
+
+The change is made as an ECO on the routed top of release 1.0. The released RTL, constraints and flow
+scripts stay as they are, and make rebuilds the release 1.0 databases of both levels from them. The RTL
+change (two constants of the APB block) and the testbench change are patches that make applies to copies
+in ``build/eco/``. The tiles, their layout and their views are release 1.0's.
+
+The functional patch is derived, not written by hand. The patched RTL is synthesized with the released
+script, and its registers are paired with those of the released synthesis by their RTL names, with the
+suffix that synthesis adds stripped, since that suffix holds the reset value
+(``u_apb.in_enable[0]$_SDFFE_PP1P_`` becomes ``..._PP0P_``). Both netlists are simulated from the same
+65,536 random states, drawn at four densities so that long decodes are met, and 49 of the 3,373 registers
+change their next state. For each, the smallest of a short list of forms is sought that turns the old
+next state into the new one with nets that the released netlist already has, and the form found is proved
+on every value of the inputs of its cones (at most 20).
+
+==============================  ==========================================================  =========
+Registers                       Patch                                                       Cells
+==============================  ==========================================================  =========
+``IN_ENABLE``, ``OUT_ENABLE``   AND2 of the old next state and the inverse of the APB       48
+(48)                            reset, which the released netlist already has
+``PRDATA[8]``                   OR2 of the old next state and the term that already sets    1
+                                the bits of ``ID`` that read 1
+the 48 new loads                one buffer on the inverse of the APB reset                  1
+==============================  ==========================================================  =========
+
+No existing net carries any of the 49 new next states, so every changed register needs at least one new
+cell, and the buffer keeps the 48 new loads off the reset's existing net. Rebuilding the enable cones from
+the patched synthesis would remove an AO32 and an inverter for each register and move the cells around
+them. Every register keeps its instance, name, scan connection and clock, so the chains and the clock tree
+are those of release 1.0.
+
+The patch is applied to the routed database between the start and the end of incremental global routing.
+Each new cell takes the nearest run of fillers wide enough for it, within four rows of its load, and the
+rest of that run is filled again, so no kept cell moves. The nets whose pins changed (49 old data nets, 50
+new outputs and the two existing nets that feed the new cells) lose their wires and are routed again.
+Setup and hold of every path through these nets are then checked at SS and FF on the extracted layout. A
+setup miss there would be mended by the fastest flavour of the new cells on the path, which keeps their
+footprint. The touched paths keep at least 815 ps of setup at SS and 48 ps of hold at FF, so no repair was
+needed, and the design's worst slacks are those of release 1.0 (run records, Release 1.1 ECO).
+
+The ECO has its own sign-off configuration with the top's limits, a frozen table against the released
+layout (ports, pins and their order, outline, clock tree, and the placement of every kept cell) and goals
+on its size and on its timing against release 1.0.
