@@ -4,8 +4,12 @@ ECO_DIR := $(BUILD)/eco
 ECO_SOURCES := $(ECO_DIR)/sources
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 
-# patched copies of the RTL, the reference model and the bench
-$(ECO_SOURCES)/stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+# patched copies of the RTL, the reference model and the bench, made again when the content of a patch
+# or a source changes
+$(ECO_DIR)/stamps/sources.sum: FORCE
+	@$(STAGE_HASH) $@ $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
+
+$(ECO_SOURCES)/stamp: $(ECO_DIR)/stamps/sources.sum
 	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	@cp -r rtl model tb $(ECO_SOURCES)/
 	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
@@ -193,7 +197,8 @@ $(ECO_DIR)/reports/handoff_changes.rst: $(HANDOFF_VIEWS.eco) handoff-core script
 	@$(PYTHON) scripts/compare_handoff.py --released $(HANDOFF.core) --eco $(HANDOFF.eco) --out $@
 	@cat $@
 
-handoff-eco: $(HANDOFF_VIEWS.eco) $(ECO_DIR)/reports/handoff_changes.rst $(ROUTED_REPORTS.eco)
+handoff-eco: $(HANDOFF_VIEWS.eco) $(ECO_DIR)/reports/handoff_changes.rst $(ROUTED_REPORTS.eco) \
+  $(ECO_DIR)/pictures/eco_band.png
 .PHONY: handoff-eco
 
 # The own checks on the ECO's layout: the same scripts, reading the ECO's netlist, parasitics, layout
@@ -218,3 +223,13 @@ $(ECO_DIR)/pictures/eco_band.png: $(ECO_DIR)/final.odb $(ECO_PATCH)/patch.json f
 	  REGISTERS="$$($(PYTHON) -c 'import json, sys; print("\n".join(p["instance"] for p in json.load(open(sys.argv[1]))["patches"]))' $(ECO_PATCH)/patch.json)" \
 	  openroad -threads 4 -no_splash -exit flow/eco/picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
+
+# the derivation must fail when no existing net may serve a patch
+eco-patch-bad: $(ECO_DIR)/synth.v $(BUILD)/core/synth.v
+	@mkdir -p $(ECO_PATCH)/bad
+	@$(PYTHON) scripts/eco_patch.py --released $(BUILD)/core/synth.v --patched $(ECO_DIR)/synth.v \
+	  $(addprefix --lib ,$(LIBS.ss)) --scope no_such_unit. --json $(ECO_PATCH)/bad/patch.json \
+	  --tcl $(ECO_PATCH)/bad/patch.tcl --report $(ECO_PATCH)/bad/report.txt > $(ECO_PATCH)/bad/verdict.txt || true
+	@cat $(ECO_PATCH)/bad/verdict.txt
+	@grep -q '^ECO PATCH FAIL: no patch of the listed forms' $(ECO_PATCH)/bad/verdict.txt
+.PHONY: eco-patch-bad
