@@ -15,6 +15,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/drop.mk
 include tools/reports.mk
+include tools/eco.mk
 
 # the top's views against flat timing and its LEF against the layout, with the other own checks
 CHECK_TARGETS += compare-views check-lef-core
@@ -22,23 +23,27 @@ CHECK_BAD_TARGETS += compare-views-bad check-lef-core-bad
 
 .PHONY: all check lock bench-check early-check flow-check gate-check-bad floorplan-check floorplan-check-bad signoff
 
-# Both levels to GDS, with the hand-off views of each. The top is made by a second make, which reads
-# the tile's abstract once it exists instead of the placeholder views.
+# Both levels to GDS, with the hand-off views of each, then the ECO of release 1.1 on the routed top.
+# The top is made by a second make, which reads the tile's abstract once it exists instead of the
+# placeholder views.
 all:
 	$(MAKE) --no-print-directory handoff-tile
 	$(MAKE) --no-print-directory handoff-core
+	$(MAKE) --no-print-directory handoff-eco
 
 # the checks of every landing
 check: lock bench-check sim-clock-gates-four-state sim-clock-gates-bad flow-check gate-check-bad early-check floorplan-check \
-  floorplan-check-bad
+  floorplan-check-bad eco-patch eco-patch-bad
 
 lock:
 	$(SIGNOFF) lock
 
-# the testbench on the RTL, with its coverage and mutants, at both levels
-bench-check:
+# the testbench on the RTL, with its coverage and mutants, at both levels, and the patched bench on the
+# patched RTL of the ECO
+bench-check: eco-sources
 	$(SIGNOFF) run signoff/xbar_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_bench
 	$(SIGNOFF) run signoff/xbar_core.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_bench
+	$(SIGNOFF) run signoff/xbar_core_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_bench
 
 # the tile through placement, with the gate on constraints, macros and supplies, and the equivalence
 # of that netlist with the RTL
@@ -64,12 +69,16 @@ floorplan-check-bad: $(BUILD)/tile/floorplan.odb
 	sed -f tests/cases/floorplan_bad_pin.sed $(BUILD)/tile/floorplan.def > $(BUILD)/tile/floorplan_bad.def
 	! $(PYTHON) scripts/check_floorplan.py --level tile --stage floorplan --def $(BUILD)/tile/floorplan_bad.def --settings flow/tile/gplace.tcl
 
-# every level from a clean checkout to GDS, the tile before the top, then the own checks
+# every level from a clean checkout to GDS, the tile before the top and the top before its ECO, then
+# the own checks on both tops and the equivalence of the ECO's netlist with the patched RTL
 signoff: all
 	@status=0; \
 	$(SIGNOFF) run signoff/xbar_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/xbar_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/xbar_core_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco || status=1; \
 	exit $$status
 
 # small copies of the layout pictures for the run records (ImageMagick), and the drop maps that
@@ -78,14 +87,14 @@ RECORD_PICTURES := core-placement:core/pictures/core_placement.png:160 \
   core-band-placement:core/pictures/core_placement_band.png:700 \
   core-band-clock:core/pictures/core_clock_band.png:500 \
   tile-placement:tile/pictures/placement.png:700 tile-rows:tile/pictures/rows.png:700 \
-  tile-layout:tile/pictures/layout.png:700
+  tile-layout:tile/pictures/layout.png:700 eco-band:eco/pictures/eco_band.png:700
 
 # the routed top with its tiles' layout, drawn from the merged GDS
 $(BUILD)/core/pictures/core_gds.png: $(BUILD)/core/final.gds scripts/gds_picture.py
 	@mkdir -p $(@D)
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $< --out $@ --width 300 --height 1400
 
-record-pictures: $(BUILD)/core/pictures/core_gds.png
+record-pictures: $(BUILD)/core/pictures/core_gds.png $(BUILD)/eco/pictures/eco_band.png
 	@mkdir -p runs/pictures
 	cp $(BUILD)/core/pictures/core_gds.png runs/pictures/core-layout.png
 	@for entry in $(RECORD_PICTURES); do \
