@@ -18,6 +18,25 @@ xbar_core,setup_slack_ns,0.083688
 xbar_core,synth_cells,17368
 xbar_core,timed_endpoints,21828
 xbar_core,wire_length_um,281830
+xbar_core_eco,bench_cut_through_cycles,4
+xbar_core_eco,bench_cycles,1989
+xbar_core_eco,bench_grant_delay_cycles,7
+xbar_core_eco,bench_link_rate_pct,100
+xbar_core_eco,bench_window_from_ns,353
+xbar_core_eco,bench_window_to_ns,2132
+xbar_core_eco,cell_area_um2,3695.26
+xbar_core_eco,core_area_um2,75217.6
+xbar_core_eco,die_area_um2,75286.5
+xbar_core_eco,excepted_endpoints,452
+xbar_core_eco,exceptions,26
+xbar_core_eco,hold_slack_ns,0.003919
+xbar_core_eco,max_delays_ns,11.111
+xbar_core_eco,period_ns,1.111
+xbar_core_eco,power_mw,51.2113
+xbar_core_eco,setup_slack_ns,0.083688
+xbar_core_eco,synth_cells,17268
+xbar_core_eco,timed_endpoints,21828
+xbar_core_eco,wire_length_um,281932
 xbar_tile,bench_cut_through_cycles,4
 xbar_tile,bench_cycles,1973
 xbar_tile,bench_grant_delay_cycles,7
