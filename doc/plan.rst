@@ -966,6 +966,7 @@ setup miss there would be mended by the fastest flavour of the new cells on the 
 footprint. The touched paths keep at least 815 ps of setup at SS and 48 ps of hold at FF, so no repair was
 needed, and the design's worst slacks are those of release 1.0 (run records, Release 1.1 ECO).
 
-The ECO has its own sign-off configuration with the top's limits, a frozen table against the released
+The ECO's top holds 29,465 placed instances, the 29,415 of release 1.0 and the 50 new cells. The ECO has
+its own sign-off configuration with the top's limits, a frozen table against the released
 layout (ports, pins and their order, outline, clock tree, and the placement of every kept cell) and goals
 on its size and on its timing against release 1.0.

@@ -33,6 +33,10 @@ release                     57e2786  tile   GDS, SIGNOFF PASS    +71.9     0    
 release                     57e2786  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.0`_
 clean build, repeat         1c89dac  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Release 1.0`_
 clean build, repeat         1c89dac  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.0`_
+clean build, recorded       f380f8e  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Release 1.1`_
+clean build, recorded       f380f8e  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.1`_
+ECO of release 1.1          f380f8e  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,695           `Release 1.1 ECO`_
+release, ECO                f380f8e  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,695           `Release 1.1`_
 ==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
 
 Runs of the testbench alone, which changed no layout, are recorded in `Testbench gaps closed`_.
@@ -42,3 +46,5 @@ Runs of the testbench alone, which changed no layout, are recorded in `Testbench
 .. _Closure of flat timing and clock balance: closure.rst
 .. _Testbench gaps closed: testbench-gaps.rst
 .. _Release 1.0: release.rst
+.. _Release 1.1: release-1.1.rst
+.. _Release 1.1 ECO: eco.rst
