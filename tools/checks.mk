@@ -313,7 +313,7 @@ check-ir-map:
 	for level in tile core; do \
 	  case $$level in tile) folder=$(IR_DIR.tile);; core) folder=$(IR_DIR.core);; esac; \
 	  $(PYTHON) scripts/ir_map.py --design xbar_$$level --vdd $$folder/VDD.voltage.csv --vss $$folder/VSS.voltage.csv \
-	    --supply $(IR_SUPPLY) --limits signoff/xbar_$$level.limits.toml --out $(CHECKS_DIR)/ir/xbar_$$level.png \
+	    --supply $(IR_SUPPLY) --limits signoff/xbar_$${level}$(GRADE_SUFFIX).limits.toml --out $(CHECKS_DIR)/ir/xbar_$$level.png \
 	    || status=1; \
 	done; \
 	exit $$status

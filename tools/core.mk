@@ -1,6 +1,15 @@
 # Settings of the top level. Include this file before tools.mk, whose rules take the views below.
 BUILD ?= build
 
+# A speed grade builds both levels again from the patched copies of the sources (SOURCE_ROOT, ending
+# in a slash) with constraints of its own, in a build folder of its own. Scan shift keeps its period,
+# so the top's shift constraints are shared.
+GRADE ?=
+SOURCE_ROOT ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+# the core clock's period in picoseconds, for the scripts that do not read the constraints
+CLOCK_PS ?= 1111
+
 # The tiles are placed from their own abstract once it is written, and until then from a placeholder
 # of the tile's floorplan outline (or the planned one) with pins on the planned edges. Either is
 # copied into the top's build folder, so that a run of the top reads one consistent set while the
@@ -206,7 +215,7 @@ $(VIEWS_CHECK)/shell.v: $(BUILD)/core/final.v scripts/compare_views.py
 	@$(PYTHON) scripts/compare_views.py shell --netlist $< --top xbar_core --out $@
 
 # $(1) view, $(2) corner, $(3) libraries, $(4) netlists, $(5) top, $(6) result
-view_session = env THREADS=$(THREADS) VIEW=$(1) CORNER=$(2) LIBS='$(3)' NETLISTS='$(4)' TOP=$(5) \
+view_session = env THREADS=$(THREADS) CLOCK_PS=$(CLOCK_PS) VIEW=$(1) CORNER=$(2) LIBS='$(3)' NETLISTS='$(4)' TOP=$(5) \
   SPEF_TOP=$(BUILD)/core/final.spef SPEF_BLOCK=$(BUILD)/tile/final.spef RESULT=$(6) \
   $(LAYPNR) scripts/compare_views.tcl > $(basename $(6)).log 2>&1 || { tail -20 $(basename $(6)).log; exit 1; }
 
@@ -261,23 +270,69 @@ check-lef-core-bad: $(CORE_ABSTRACT)/xbar_core.lef $(BUILD)/core/final.def
 .PHONY: check-lef-core check-lef-core-bad
 
 # hand-off views of the top
+# hand-off views of the top, named after the grade where one is built
 HANDOFF.core := $(BUILD)/core/handoff
-$(HANDOFF.core)/xbar_core.gds: $(BUILD)/core/final.gds
-$(HANDOFF.core)/xbar_core.v: $(BUILD)/core/final.v
-$(HANDOFF.core)/xbar_core.spef: $(BUILD)/core/final.spef
-$(HANDOFF.core)/xbar_core.func.sdc: $(BUILD)/core/reports/routed_func_ss.txt
-$(HANDOFF.core)/xbar_core.shift.sdc: $(BUILD)/core/reports/routed_shift_ss.txt
-$(HANDOFF.core)/xbar_core.gds $(HANDOFF.core)/xbar_core.v $(HANDOFF.core)/xbar_core.spef:
+HANDOFF_NAME.core := xbar_core$(GRADE_SUFFIX)
+HANDOFF_STEM.core := $(HANDOFF.core)/$(HANDOFF_NAME.core)
+$(HANDOFF_STEM.core).gds: $(BUILD)/core/final.gds
+$(HANDOFF_STEM.core).v: $(BUILD)/core/final.v
+$(HANDOFF_STEM.core).spef: $(BUILD)/core/final.spef
+$(HANDOFF_STEM.core).lef: $(CORE_ABSTRACT)/xbar_core.lef
+$(HANDOFF_STEM.core).func.sdc: $(BUILD)/core/reports/routed_func_ss.txt
+$(HANDOFF_STEM.core).shift.sdc: $(BUILD)/core/reports/routed_shift_ss.txt
+$(HANDOFF_STEM.core).gds $(HANDOFF_STEM.core).v $(HANDOFF_STEM.core).spef $(HANDOFF_STEM.core).lef:
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF.core)/xbar_core.%.sdc:
+$(HANDOFF_STEM.core).%.sdc:
 	@mkdir -p $(@D)
 	cp $(BUILD)/core/reports/routed_$*_ss.sdc $@
-$(HANDOFF.core)/%: $(CORE_ABSTRACT)/%
+$(HANDOFF_STEM.core)_%.lib: $(CORE_ABSTRACT)/xbar_core_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Equivalence of the routed top with its RTL, the tiles as black boxes compared at their pins. Both
+# clocks are listed, so the control rule is off, and the crossings are judged by the sign-off instead.
+# The checker refuses inputs in its working folder and paths through links.
+EQ_DIR.core = $(realpath $(BUILD))/core/eqcheck
+
+$(BUILD)/core/eqcheck/in/ref.v: $(RTL.core) $(BUILD)/core/synth.v
+	@mkdir -p $(@D)
+	@echo "[core] equivalence reference"
+	@$(GATESYN) ref --top xbar_core $(addprefix --lib ,$(LIBS.ss)) --blackbox xbar_tile --remove-port scan_out \
+	  --findings $(@D)/ref.findings -o $@ $(RTL.core) > $(BUILD)/core/logs/eqcheck_ref.log 2>&1 \
+	  || { tail -20 $(BUILD)/core/logs/eqcheck_ref.log; exit 1; }
+	@rm -rf $(@D)/stages
+	@cp -r $(BUILD)/core/synth_stages $(@D)/stages
+
+$(BUILD)/core/eqcheck/in/final.v: $(BUILD)/core/final.v
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/drop_output_port.py scan_out $< $@
+
+$(BUILD)/core/eqcheck/job.yaml: $(BUILD)/core/eqcheck/in/ref.v $(BUILD)/core/eqcheck/in/final.v tools/core.mk
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/final.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'xbar_core'" \
+	  "verilog_design2_top: 'xbar_core'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS.ss),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'apb_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $@
+
+equivalence-core: $(BUILD)/core/eqcheck/job.yaml
+	cd $(EQ_DIR.core) && $(EQCHECK) --config job.yaml
+.PHONY: equivalence-core
+
 route-core: $(BUILD)/core/final.gds $(ROUTED_REPORTS.core) $(addprefix $(BUILD)/core/pictures/core_,clock.png \
   routing.png layout.png)
-handoff-core: $(addprefix $(HANDOFF.core)/xbar_core,.gds .v .spef .func.sdc .shift.sdc .lef _ss.lib _tt.lib _ff.lib)
+handoff-core: $(addprefix $(HANDOFF_STEM.core),.gds .v .spef .func.sdc .shift.sdc .lef _ss.lib _tt.lib _ff.lib)
 .PHONY: route-core handoff-core

@@ -42,22 +42,22 @@ DONT_USE.layout := $(DONT_USE_COMMON)
 # levels
 TOP.tile := xbar_tile
 TOP.core := xbar_core
-RTL.tile := rtl/xbar_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/xbar_tile*.sv))
-RTL.core := rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL.tile := $(addprefix $(SOURCE_ROOT),rtl/xbar_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/xbar_tile*.sv)))
+RTL.core := $(addprefix $(SOURCE_ROOT),rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 UNITS.tile := xbar_tile_row
 UNITS.core := xbar_matcher xbar_scheduler xbar_broadcast xbar_apb
 BLACKBOXES.tile :=
 BLACKBOXES.core := xbar_tile
-SDC_FUNC.tile := constraints/xbar_tile.func.sdc
-SDC_SHIFT.tile := constraints/xbar_tile.shift.sdc
-SDC_FUNC.core := constraints/xbar_core.func.sdc
+SDC_FUNC.tile := constraints/xbar_tile$(GRADE_SUFFIX).func.sdc
+SDC_SHIFT.tile := constraints/xbar_tile$(GRADE_SUFFIX).shift.sdc
+SDC_FUNC.core := constraints/xbar_core$(GRADE_SUFFIX).func.sdc
 SDC_SHIFT.core := constraints/xbar_core.shift.sdc
 STAGES.tile ?= floorplan pdn scan gplace dplace cts groute droute eco final
 STAGES.core ?= floorplan pdn scan gplace dplace
 
 # Stages from the clock tree on are timed at the slow, fast and typical corners from the layout's own
 # constraints, and those after the tree's own stage count the port budgets from its mean arrival.
-SDC_LAYOUT.tile := constraints/xbar_tile.flow.sdc
+SDC_LAYOUT.tile := constraints/xbar_tile$(GRADE_SUFFIX).flow.sdc
 CORNER_STAGES.tile ?= cts groute droute eco final
 TREE_STAGES.tile ?= groute droute eco final
 
@@ -66,6 +66,12 @@ PLACED_STAGE.tile := dplace
 
 # scripts that a stage sources besides its own, which its hash takes in
 SOURCES.tile.final := flow/tile/scan_report.tcl
+
+# A speed grade copies the tile's pins from the released floorplan in RELEASED_BUILD, so that the top's
+# pins, which face them, stay where they are.
+RELEASED_BUILD ?= build
+PINS_DEF.tile := $(if $(GRADE),$(RELEASED_BUILD)/tile/floorplan.def)
+SOURCES.tile.floorplan := $(PINS_DEF.tile)
 
 # the script that stitches the scan chains by location, run after the first global placement
 SCAN_STITCH.tile ?= flow/tile/scan_stitch.tcl
@@ -100,7 +106,7 @@ stage_tree = $(if $(filter $(2),$(TREE_STAGES.$(1))),CLOCK_TREE_BUILT=1)
 # settings that every layout session of a level takes from the environment
 layout_settings = DESIGN_TOP=$(TOP.$(1)) LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
   CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS.$(1))' DONT_USE='$(DONT_USE.layout)' \
-  SCAN_STITCH='$(SCAN_STITCH.$(1))'
+  SCAN_STITCH='$(SCAN_STITCH.$(1))'$(if $(PINS_DEF.$(1)), PINS_DEF=$(PINS_DEF.$(1)))
 layout_env = env $(call layout_settings,$(1)) THREADS=$(THREADS) RESULTS_DIR=$(BUILD)/$(1) \
   REPORT_DIR=$(BUILD)/$(1)/reports
 
@@ -263,6 +269,7 @@ abstract-tile: $(TILE_ABSTRACT)/xbar_tile.lef $(TILE_ABSTRACT)/xbar_tile_ss.lib 
 # hand-off views of the tile: GDS, LEF, Liberty at each corner, netlist, parasitics and the constraints of
 # both modes
 TILE_HANDOFF := $(BUILD)/tile/handoff
+TILE_HANDOFF_NAME := xbar_tile$(GRADE_SUFFIX)
 TILE_HANDOFF_VIEWS := $(addprefix $(TILE_ABSTRACT)/,xbar_tile.lef xbar_tile_ss.lib xbar_tile_tt.lib xbar_tile_ff.lib) \
   $(BUILD)/tile/final.gds $(basename $(TILE_ROUTED)).v $(basename $(TILE_ROUTED)).spef $(SDC_FUNC.tile) $(SDC_SHIFT.tile)
 
@@ -270,10 +277,15 @@ $(basename $(TILE_ROUTED)).v $(basename $(TILE_ROUTED)).spef: $(TILE_ROUTED) ;
 
 handoff-tile: $(TILE_HANDOFF_VIEWS)
 	@mkdir -p $(TILE_HANDOFF)
-	@cp $(filter-out %.v %.spef %.gds,$(TILE_HANDOFF_VIEWS)) $(TILE_HANDOFF)/
-	@cp $(BUILD)/tile/final.gds $(TILE_HANDOFF)/xbar_tile.gds
-	@cp $(basename $(TILE_ROUTED)).v $(TILE_HANDOFF)/xbar_tile.v
-	@cp $(basename $(TILE_ROUTED)).spef $(TILE_HANDOFF)/xbar_tile.spef
+	@cp $(TILE_ABSTRACT)/xbar_tile.lef $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).lef
+	@for corner in ss tt ff; do \
+	  cp $(TILE_ABSTRACT)/xbar_tile_$$corner.lib $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME)_$$corner.lib || exit 1; \
+	done
+	@cp $(SDC_FUNC.tile) $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).func.sdc
+	@cp $(SDC_SHIFT.tile) $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).shift.sdc
+	@cp $(BUILD)/tile/final.gds $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).gds
+	@cp $(basename $(TILE_ROUTED)).v $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).v
+	@cp $(basename $(TILE_ROUTED)).spef $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).spef
 	@ls $(TILE_HANDOFF)
 .PHONY: handoff-tile
 
