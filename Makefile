@@ -1,4 +1,5 @@
 BUILD ?= build
+.DEFAULT_GOAL := all
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
@@ -23,13 +24,15 @@ CHECK_BAD_TARGETS += compare-views-bad check-lef-core-bad
 
 .PHONY: all check lock bench-check early-check flow-check gate-check-bad floorplan-check floorplan-check-bad signoff
 
-# Both levels to GDS, with the hand-off views of each, then the ECO of release 1.1 on the routed top.
-# The top is made by a second make, which reads the tile's abstract once it exists instead of the
-# placeholder views.
+# Both levels to GDS, with the hand-off views of each, then the ECO of release 1.1 on the routed top,
+# then both levels of the 1 GHz grade. The top is made by a second make, which reads the tile's
+# abstract once it exists instead of the placeholder views.
 all:
 	$(MAKE) --no-print-directory handoff-tile
 	$(MAKE) --no-print-directory handoff-core
 	$(MAKE) --no-print-directory handoff-eco
+	$(MAKE) --no-print-directory grade
+	$(MAKE) --no-print-directory grade-changes
 
 # the checks of every landing
 check: lock bench-check sim-clock-gates-four-state sim-clock-gates-bad flow-check gate-check-bad early-check floorplan-check \
@@ -39,11 +42,13 @@ lock:
 	$(SIGNOFF) lock
 
 # the testbench on the RTL, with its coverage and mutants, at both levels, and the patched bench on the
-# patched RTL of the ECO
+# patched RTL of the ECO and of both levels of the 1 GHz grade
 bench-check: eco-sources
 	$(SIGNOFF) run signoff/xbar_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_bench
 	$(SIGNOFF) run signoff/xbar_core.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_bench
 	$(SIGNOFF) run signoff/xbar_core_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_bench
+	$(SIGNOFF) run signoff/xbar_tile_1ghz.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_1ghz_bench
+	$(SIGNOFF) run signoff/xbar_core_1ghz.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_1ghz_bench
 
 # the tile through placement, with the gate on constraints, macros and supplies, and the equivalence
 # of that netlist with the RTL
@@ -69,8 +74,44 @@ floorplan-check-bad: $(BUILD)/tile/floorplan.odb
 	sed -f tests/cases/floorplan_bad_pin.sed $(BUILD)/tile/floorplan.def > $(BUILD)/tile/floorplan_bad.def
 	! $(PYTHON) scripts/check_floorplan.py --level tile --stage floorplan --def $(BUILD)/tile/floorplan_bad.def --settings flow/tile/gplace.tcl
 
+# The 1 GHz speed grade: the patched RTL of release 1.1 built again at 1.000 ns, both levels in a folder
+# of their own, with the grade's constraints. The top is made by a second make, as for the release.
+GRADE_BUILD := $(BUILD)/1ghz
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=1ghz SOURCE_ROOT=$(ECO_SOURCES)/ \
+  RELEASED_BUILD=$(BUILD) SIM_PERIOD=1.0 CLOCK_PS=1000
+
+grade: grade-tile
+	$(MAKE) --no-print-directory grade-core
+
+grade-tile: eco-sources $(BUILD)/tile/floorplan.odb
+	$(GRADE_MAKE) handoff-tile route-tile place-tile
+
+grade-core: eco-sources
+	$(GRADE_MAKE) handoff-core route-core place-core
+
+# the grade's hand-off views against release 1.1's, whose tile is release 1.0's
+grade-changes: handoff-tile handoff-eco
+	@$(PYTHON) scripts/compare_handoff.py --level xbar_tile --name xbar_tile_1ghz --against "release 1.1" \
+	  --released $(TILE_HANDOFF) --changed $(GRADE_BUILD)/tile/handoff --out $(GRADE_BUILD)/tile/reports/handoff_changes.rst
+	@$(PYTHON) scripts/compare_handoff.py --level xbar_core --name xbar_core_1ghz --against "release 1.1" \
+	  --released $(HANDOFF.eco) --changed $(GRADE_BUILD)/core/handoff --out $(GRADE_BUILD)/core/reports/handoff_changes.rst
+	@cat $(GRADE_BUILD)/tile/reports/handoff_changes.rst $(GRADE_BUILD)/core/reports/handoff_changes.rst
+
+# the own checks on the grade's top with its tiles, from the patched bench at the grade's period, and
+# the equivalence of its routed top with the patched RTL
+GRADE_CHECK_SETTINGS = SIM_RTL='$(addprefix $(ECO_SOURCES)/,$(SIM_RTL))' SIM_BENCH='$(addprefix $(ECO_SOURCES)/,$(SIM_BENCH))' \
+  IR_DIR.tile=$(BUILD)/signoff/xbar_tile_1ghz/ir IR_DIR.core=$(BUILD)/signoff/xbar_core_1ghz/ir DROP_LABEL=check-drop-1ghz
+
+checks-grade: eco-sources
+	$(GRADE_MAKE) checks $(GRADE_CHECK_SETTINGS)
+
+equivalence-grade: eco-sources
+	$(GRADE_MAKE) equivalence-core
+.PHONY: grade grade-tile grade-core grade-changes checks-grade equivalence-grade
+
 # every level from a clean checkout to GDS, the tile before the top and the top before its ECO, then
-# the own checks on both tops and the equivalence of the ECO's netlist with the patched RTL
+# the own checks on both tops and the equivalence of the ECO's netlist with the patched RTL, then the
+# same for the 1 GHz grade
 signoff: all
 	@status=0; \
 	$(SIGNOFF) run signoff/xbar_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -79,6 +120,10 @@ signoff: all
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	$(MAKE) --no-print-directory equivalence-eco || status=1; \
+	$(SIGNOFF) run signoff/xbar_tile_1ghz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/xbar_core_1ghz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-grade || status=1; \
+	$(MAKE) --no-print-directory equivalence-grade || status=1; \
 	exit $$status
 
 # small copies of the layout pictures for the run records (ImageMagick), and the drop maps that

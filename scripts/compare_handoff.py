@@ -7,8 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-VIEWS = ["xbar_core.gds", "xbar_core.lef", "xbar_core_ss.lib", "xbar_core_tt.lib", "xbar_core_ff.lib",
-         "xbar_core.v", "xbar_core.spef", "xbar_core.func.sdc", "xbar_core.shift.sdc"]
+VIEWS = [".gds", ".lef", "_ss.lib", "_tt.lib", "_ff.lib", ".v", ".spef", ".func.sdc", ".shift.sdc"]
 
 
 def digest(path):
@@ -34,7 +33,10 @@ def compare_netlists(released, eco):
     kinds = {}
     for name in added:
         kinds[new[name]] = kinds.get(new[name], 0) + 1
-    text = ", ".join(f"{count} {cell}" for cell, count in sorted(kinds.items()))
+    ranked = sorted(kinds.items(), key=lambda item: (-item[1], item[0]))
+    text = ", ".join(f"{count} {cell}" for cell, count in ranked[:5])
+    if len(ranked) > 5:
+        text += f" and {sum(count for _, count in ranked[5:])} of {len(ranked) - 5} other cells"
     return (f"{len(added)} instances added ({text or 'none'}), {len(removed)} removed, "
             f"{len(changed)} of another cell")
 
@@ -99,7 +101,8 @@ def compare_liberty(released, eco):
     text = (f"{len(differing)} of {len(old)} pins differ, by at most {largest:.3g} in the library's units "
             f"(first {', '.join(sorted(differing)[:3])})")
     if reshaped:
-        text += f", and the tables of {', '.join(sorted(reshaped))} changed in size"
+        names = sorted(reshaped)
+        text += f", and the tables of {len(names)} pins changed in size (first {', '.join(names[:3])})"
     return text
 
 
@@ -113,14 +116,18 @@ def compare_text(released, eco):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--released", required=True, type=Path)
-    parser.add_argument("--eco", required=True, type=Path)
+    parser.add_argument("--eco", "--changed", dest="changed", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--level", default="xbar_core", help="file stem of the released views")
+    parser.add_argument("--name", help="file stem of the changed views, if it differs")
+    parser.add_argument("--against", default="release 1.0", help="the released views' name in the table")
     arguments = parser.parse_args()
 
     rows = []
-    for view in VIEWS:
+    for suffix in VIEWS:
+        view = arguments.level + suffix
         released = arguments.released / view
-        eco = arguments.eco / view
+        eco = arguments.changed / ((arguments.name or arguments.level) + suffix)
         for path in (released, eco):
             if not path.is_file():
                 print(f"HANDOFF FAIL: {path} is missing")
@@ -141,7 +148,7 @@ def main():
     width = max(len(view) for view, _ in rows) + 4
     text_width = max(len(text) for _, text in rows)
     rule = "=" * width + "  " + "=" * text_width
-    lines = [rule, f"{'View':<{width}}  Against release 1.0", rule]
+    lines = [rule, f"{'View':<{width}}  Against {arguments.against}", rule]
     lines += [f"{'``' + view + '``':<{width}}  {text}" for view, text in rows]
     lines.append(rule)
     arguments.out.write_text("\n".join(lines) + "\n")

@@ -43,7 +43,7 @@ if {$::env(VIEW) eq "flat"} {
 # delay outside, so that a setup slack is the time left in the period and a hold slack the margin
 # over the clock edge. The model's setup and hold arcs already hold the block's derates, while its
 # clock-to-output arcs take them from this session, as they will from the chip's.
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $::env(CLOCK_PS) [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -67,6 +67,15 @@ foreach pin [all_registers -data_pins] {
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(PATHS)
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(PATHS)
 
+# The tiles' root and row clock gates take their enables from the top, and their budgets are split
+# between the levels, so the worst whole path through each of those tile pins is kept beside the rest.
+set boundary [file rootname $::env(PATHS)]_boundary.txt
+set blocks [get_cells -filter "ref_name == $::env(BLOCK)" *]
+report_checks -path_delay max -through [get_pins -of_objects $blocks -filter "name == clk_en"] -digits 1 \
+  > $boundary
+report_checks -path_delay max -through [get_pins -of_objects $blocks -filter "name =~ drain_start*"] -digits 1 \
+  >> $boundary
+
 set result [open $::env(RESULT) w]
 puts $result "mode $::env(MODE)"
 puts $result "corner $::env(CORNER)"

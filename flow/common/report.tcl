@@ -69,6 +69,14 @@ set paths [file rootname $::env(REPORT)]_paths.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $paths
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
+
+# the tile's clock gate enables from the top, whose budgets are split between the levels
+foreach pattern {clk_en drain_start*} {
+  set ports [get_ports -quiet $pattern]
+  if {[llength $ports]} {
+    report_checks -path_delay max -from $ports -format end >> $paths
+  }
+}
 report_design_area >> $paths
 check_setup -verbose >> $paths
 

@@ -124,6 +124,29 @@ set span [expr {[llength $south] * $pin_pitch}]
 set south_start [expr {([um $die_width] - $span) / 2.0}]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $south_start [expr {$south_start + $span}]] \
   -pin_names $south -group -order
-place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_pitch
+
+# A speed grade keeps the released tile's pins, which the top's own pins face, so they are copied from
+# the released floorplan instead of being placed again.
+if {[info exists ::env(PINS_DEF)] && $::env(PINS_DEF) ne ""} {
+  set file [open $::env(PINS_DEF)]
+  set text [read $file]
+  close $file
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins
+  set copied 0
+  set pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pattern $pins] {
+    set centre [list [expr {($x + ($x1 + $x2) / 2.0) / $def_units}] [expr {($y + ($y1 + $y2) / 2.0) / $def_units}]]
+    set size [list [expr {($x2 - $x1) / double($def_units)}] [expr {($y2 - $y1) / double($def_units)}]]
+    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+    incr copied
+  }
+  if {$copied != [llength [get_ports *]]} {
+    error "$copied pins copied from $::env(PINS_DEF), the tile has [llength [get_ports *]]"
+  }
+  puts "pins: $copied copied from the released floorplan"
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_pitch
+}
 
 save_stage
