@@ -167,3 +167,50 @@ tile's sign-off, with its tree built, gives it 144 ps at SS.
 
 The review of release 1.1 also noted that the ECO's new cells lie on paths of a top that holds by only a
 few picoseconds at FF, so setup and hold are checked and repaired on every touched path.
+
+Release 1.2 adds a 1 GHz speed grade, the design of release 1.1 implemented again with ``clk`` at
+1.000 ns. It was reviewed in the same way against the plan's section on the grade, with the budgets
+recomputed at 1.000 ns from the released figures, and gave rows 19 to 21. No serious fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 9 30 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - The plan named the row gates fed by ``drain_start`` as the third known risk. The risk is the tile's
+       root clock gate, enabled by ``clk_en``, whose path has +144 ps at 1.111 ns and so +33 ps at
+       1.000 ns, under the margin of 5% of the period. The root gate sits at the top of the tile's tree,
+       so its enable loses the whole insertion delay (208 ps at SS) wherever the gate is placed.
+     - minor
+     - Both tile input budgets, ``clk_en`` and ``drain_start``, are split again from the flat paths at
+       1.000 ns. The top's worst broadcast path keeps about +119 ps to share.
+     - the tile's sign-off timing and the own flat timing check at SS, with the ``clk_en`` and
+       ``drain_start`` paths reported
+   * - 20
+     - The plan gave 550 ps inside the block to the ingress inputs and 500 ps to the egress outputs. At
+       1.000 ns the egress outputs keep 550 ps and the grants 500 ps, and ``eg_credit``, which the plan
+       left out, keeps only 450 ps, the least of any port.
+     - minor
+     - The plan lists the time that every port group keeps inside the block at both periods.
+     - the top's sign-off timing with the port budgets, and the port table at 1 GHz in the integration
+       notes (section Clock hook-up)
+   * - 21
+     - The grade's top cell ceiling was set at 58,800, about twice the 29,415 cells of release 1.0's
+       top. That relaxes the released ceiling of 34,000 and can never bind, because the kept outline
+       holds about 32,000 cells at 85% utilization.
+     - minor
+     - The grade keeps 34,000 and budgets its repair and hold buffers against the outline, about 2,800
+       cells above release 1.1.
+     - the sign-off's cell count and the own utilization figure
+
+Cases that held in the review of release 1.2: SLVT on the matcher's accept cone gains about 137 ps
+against a miss of 37 ps and also covers the next two flat paths, SLVT stays under 8% of the block even
+with the whole matcher swapped, idle power stays near 6% of full load and 25% load near 37% even at the
+SLVT limit of 25%, the drop at 1.25 times full load goes to about 0.65%, the reset lengths and crossings,
+which are specified in nanoseconds and edges, hold at the new period, and the cycle counts at the ports
+are unchanged.

@@ -2,10 +2,11 @@ Pakokku-XBAR integration notes
 ==============================
 
 Pakokku-XBAR is delivered as one hard block, ``xbar_core``, with its GDS, LEF, Liberty, netlist, SPEF and
-SDC. The chip places four of them, one per fabric plane, each between the ingress blocks of its plane to
-the west and the egress blocks to the east. The ports and registers are specified in the interface
-specification. This document states what the blocks around the core must do, how its clocks, resets,
-supplies and scan chains are connected, and what its hand-off views hold.
+SDC, in two speed grades with ``clk`` at 900 MHz and at 1 GHz. The chip places four of them, one per
+fabric plane, each between the ingress blocks of its plane to the west and the egress blocks to the east.
+The ports and registers are specified in the interface specification. This document states what the
+blocks around the core must do, how its clocks, resets, supplies and scan chains are connected, and what
+its hand-off views hold.
 
 The die is a tall column with the eight tiles above and below a band at mid-height. ``ig_data`` of slice
 ``k`` enters on the west edge beside tile ``k`` and ``eg_data`` of slice ``k`` leaves on the east edge
@@ -91,10 +92,11 @@ Reset sequencing
 
 ``rst_n`` resets the core and ``apb_rst_n`` the APB block. Both are active low and asynchronous, and
 pass a two-flop synchronizer inside the block. Each must be held low for at least 60 ns with both clocks
-running, and they may be asserted and released in any order, alone or together. The 60 ns are 54
-periods of ``clk`` and 6 of ``apb_clk`` in function. The specification (section Resets) derives them
-from the longest chain of synchronizers that a reset must clear, 44.4 ns for ``rst_n`` and 55.6 ns for
-``apb_rst_n``.
+running, and they may be asserted and released in any order, alone or together. The 60 ns are 6
+periods of ``apb_clk``, and 55 periods of ``clk`` at 1.111 ns or 60 at 1.000 ns. The specification
+(section Resets) derives them from the longest chain of synchronizers that a reset must clear, 44.4 ns
+for ``rst_n`` and 55.6 ns for ``apb_rst_n`` at 1.111 ns, and 44.0 ns and 55.0 ns at 1.000 ns, so both
+grades take the same minimum.
 
 At power-up both resets are held low until both clocks run. ``core_ready`` rises no later than 6
 ``apb_clk`` periods after the later of the two releases, once the core has the configuration. Enable
@@ -115,7 +117,9 @@ its ingress and egress blocks are out of reset and its serial link has trained. 
 ingress block launches cells sends whatever the pins carry to its egress and spends a credit. Release 1.0
 resets both to every link enabled, so an APB reset there enables links that software had left disabled.
 A driver tells the releases apart by bits [15:8] of ``ID``, which read 0 in release 1.0 and 1 in release
-1.1 (``0x5842_0018`` and ``0x5842_0118``).
+1.1 (``0x5842_0018`` and ``0x5842_0118``). The 1 GHz grade of release 1.2 is release 1.1's design and
+reads ``0x5842_0118`` as well, so software needs no change for it. The chip tells the grades apart by
+their hand-off views, whose file names carry the grade (see `Views of the 1 GHz grade`_).
 
 Both reset pins may change at any time, since each reaches only the first stage of its synchronizer. The
 block's constraints bound the path from ``rst_n`` to that stage to one ``clk`` period and the path from
@@ -128,24 +132,32 @@ Clock hook-up
 -------------
 
 ``clk`` enters at the band's west edge at mid-height and ``apb_clk`` at the band's east edge. ``clk``
-runs at 900 MHz and ``apb_clk`` at 100 MHz, with no phase relation between them and a duty cycle of 50%,
-which the constraints of the block assume. In scan shift both run at 100 MHz.
+runs at 900 MHz (1.111 ns) or, in the 1 GHz grade, at 1.000 ns, and ``apb_clk`` at 100 MHz, with no phase
+relation between them and a duty cycle of 50%, which the constraints of the block assume. In scan shift
+both run at 100 MHz in both grades.
 
 The port budgets below are given outside the block and count from the mean clock arrival at the band's
 registers, as the block's sign-off measures it. The chip's tree must clock the ingress and egress
 registers at the block's ``clk`` pin arrival plus the insertion delay of the block's port registers that
 face them, within its own skew budget, because the outside share of each budget assumes it.
 
-===================================================  =========  ==============================
-Ports                                                Kind       Outside the block
-===================================================  =========  ==============================
-``ig_req``, ``ig_data``                              input      at most 450 ps
-``eg_credit``                                        input      at most 550 ps
-``ig_grant_valid``, ``ig_grant_port``, ``ig_frame``  output     at most 500 ps
-``eg_data``, ``eg_valid``, ``eg_first``,             output     at most 450 ps
+The outside budgets are the same in both grades, because the neighbours' clock-to-output and wire delays
+do not shrink with the period, and the block's side of each budget loses the whole 111 ps:
+
+===================================================  ======  ============  ===========  ===========
+Ports                                                Kind    Outside the   Inside at    Inside at
+                                                             block         1.111 ns     1.000 ns
+===================================================  ======  ============  ===========  ===========
+``ig_req``, ``ig_data``                              input   450 ps        661 ps       550 ps
+``eg_credit``                                        input   550 ps        561 ps       450 ps
+``ig_grant_valid``, ``ig_grant_port``, ``ig_frame``  output  500 ps        611 ps       500 ps
+``eg_data``, ``eg_valid``, ``eg_first``,             output  450 ps        661 ps       550 ps
 ``core_ready``
-``apb_*``                                            both       at most 5 ns of ``apb_clk``
-===================================================  =========  ==============================
+``apb_*``                                            both    5 ns of       5 ns         5 ns
+                                                             ``apb_clk``
+===================================================  ======  ============  ===========  ===========
+
+Each outside figure is a maximum. ``eg_credit`` leaves the block the least time at either period.
 
 The block's sign-off times every port with a ``BUFx2_ASAP7_75t_L`` driver and a load of 10 fF. The
 Liberty views hold their arcs as tables over the input slew and the output load, so the chip times its
@@ -159,8 +171,9 @@ the late arrival with the block's 5% derates. The table is printed by ``make com
 routed netlists and SPEF of both levels, timed flat with an ideal edge at each clock pin. The port
 registers of the band capture from a data input or launch to a data output, and those of the tiles are
 the link input registers (``ig_data``) and the row output registers (``eg_data``). The figures below are
-those of the clean build at commit ``36a3dac`` (run records, Closure of flat timing and clock balance),
-and are to be taken again from the same command whenever the top's clock trunk changes.
+those of the 900 MHz grade in the clean build at commit ``36a3dac`` (run records, Closure of flat timing
+and clock balance), and are to be taken again from the same command whenever the top's clock trunk
+changes.
 
 =======  =====================  ======  ======  ========  =====  ======
 Clock    Registers              Corner  Count   Earliest  Mean   Latest
@@ -192,6 +205,36 @@ means are 5.9 ps apart at SS, 4.7 ps at TT and 4.5 ps at FF, and the means over 
 band and of the tiles lie within 0.7 ps of each other at every corner. The Liberty views carry
 the spread of the insertion as the clock tree arcs of ``clk`` and ``apb_clk``, over the slew at the pin,
 for a tree builder that balances against macro pins.
+
+The 1 GHz grade has its own clock trees, and its insertion is taken the same way from its routed netlists
+and SPEF (``make checks-grade``, in the clean build of release 1.2, run records, 1 GHz grade):
+
+=======  =====================  ======  ======  ========  =====  ======
+Clock    Registers              Corner  Count   Earliest  Mean   Latest
+=======  =====================  ======  ======  ========  =====  ======
+clk      band, port registers   SS      794     419.2     430.9  453.7
+clk      band, port registers   TT      794     314.5     324.9  338.8
+clk      band, port registers   FF      794     255.3     265.4  273.1
+clk      tiles, port registers  SS      2,304   414.0     423.7  431.4
+clk      tiles, port registers  TT      2,304   310.6     318.2  325.6
+clk      tiles, port registers  FF      2,304   251.0     258.6  267.9
+clk      band, all              SS      3,134   416.5     426.2  459.2
+clk      band, all              TT      3,134   313.0     320.9  342.5
+clk      band, all              FF      3,134   254.5     261.8  275.9
+clk      tiles, all             SS      51,080  413.2     426.0  435.7
+clk      tiles, all             TT      51,080  310.6     320.4  328.7
+clk      tiles, all             FF      51,080  251.0     261.1  270.3
+clk      all                    SS      54,214  413.2     426.0  459.2
+clk      all                    TT      54,214  310.6     320.5  342.5
+clk      all                    FF      54,214  251.0     261.2  275.9
+apb_clk  all                    SS      239     74.0      75.5   79.2
+apb_clk  all                    TT      239     55.5      56.9   59.8
+apb_clk  all                    FF      239     45.2      46.4   49.1
+=======  =====================  ======  ======  ========  =====  ======
+
+In the grade the means of the band's and the tiles' port registers are 7.2 ps apart at SS, 6.7 ps at TT
+and 6.8 ps at FF, and the means over all registers of the band and of the tiles lie within 0.7 ps of each
+other at every corner.
 
 Placement and pins
 ------------------
@@ -262,8 +305,10 @@ connects to the block only through the bumps. The static drop limit of 3% of the
 the bumps, so the package and the bumps themselves are outside it. The top level's share is 1.8% at
 full load, and its sign-off measured 0.65% with the 54 pin shapes of each net as the sources, so a
 missing or moved bump is not covered. At the full-load power of 54.59 mW (the own power check in the run
-records, Closure of flat timing and clock balance) the block draws 86.6 mA at 0.63 V, about 4.8 mA for each VDD
-bump and 6.0 mA at 1.25 times full load. The block is signed off at SS, 0.63 V and 100 C.
+records, Closure of flat timing and clock balance) the 900 MHz grade draws 86.6 mA at 0.63 V, about 4.8 mA
+for each VDD bump and 6.0 mA at 1.25 times full load. The current of the 1 GHz grade follows in the same
+way from its own full-load power (see `Limits of the views`_). The block is signed off at SS, 0.63 V and
+100 C.
 
 Scan hook-up
 ------------
@@ -299,8 +344,8 @@ The protocol is as follows:
 ``scan_en`` reaches every scan flip-flop and clock gate through a tree of 340 buffers, so its arcs in the
 slow view need about 1.56 ns of setup and 0.29 ns of hold at the ``clk`` pin (1.33 ns and 0.18 ns at FF).
 It must therefore settle between the shift and capture edges at the shift period, and cannot change
-within one functional period of 1.111 ns. In shift the block's constraints leave 2 ns outside the block
-on every ``scan_in`` and ``scan_out`` port. A path between the two clocks is never captured
+within one functional period in either grade. In shift the block's constraints leave 2 ns outside the
+block on every ``scan_in`` and ``scan_out`` port. A path between the two clocks is never captured
 deterministically, so a pattern generator must treat the crossings' first synchronizer stages as
 unknown when both clocks pulse in one capture.
 
@@ -308,9 +353,11 @@ Hand-off views
 --------------
 
 ``make`` builds both levels and copies each level's views into its hand-off folder,
-``build/core/handoff`` for the block and ``build/tile/handoff`` for the tile. The chip needs the block's
-views alone. The tile's views serve a flat analysis, in which the block's netlist and SPEF are read with
-the tile's netlist and SPEF once for each of the eight tile instances.
+``build/core/handoff`` for the block and ``build/tile/handoff`` for the tile. Release 1.1's top is made as
+an ECO on that block, and its views, under the same names, go into ``build/eco/handoff``. It keeps the
+tile's views. The chip needs the block's views alone. The tile's views serve a flat analysis, in which
+the block's netlist and SPEF are read with the tile's netlist and SPEF once for each of the eight tile
+instances.
 
 =======================  =========================================  =========================================
 View                     Made by                                    Checked by
@@ -344,6 +391,34 @@ other arcs of the slow view came out the same with ``scan_en`` free as with it h
 are made the same way, also with ``scan_en`` free, so that the top's view counts the enable's loads inside
 the tiles. The tile's slow and fast views written that way differ from those written with ``scan_en``
 held low only in the arcs of ``scan_en`` itself and in the clock pin's tables, by under 3 fs.
+
+Views of the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade`` builds the 1 GHz grade of release 1.2, and ``make`` includes it. Both levels are
+implemented again from release 1.1's RTL with ``clk`` at 1.000 ns, and their views are copied into
+folders of their own:
+
+=====  =============================  ======================
+Level  Folder                         Files
+=====  =============================  ======================
+block  ``build/1ghz/core/handoff``    ``xbar_core_1ghz.*``
+tile   ``build/1ghz/tile/handoff``    ``xbar_tile_1ghz.*``
+=====  =============================  ======================
+
+Each folder holds the same kinds of view as the 900 MHz grade's, with ``_1ghz`` after the level's name in
+every file name: the GDS, the LEF, the Liberty views at SS, TT and FF (``xbar_core_1ghz_ss.lib``), the
+netlist, the SPEF, and the constraints of the func and shift modes (``xbar_core_1ghz.func.sdc``). The
+cells inside keep their module names, ``xbar_core`` and ``xbar_tile``. A chip therefore reads the views
+of one grade only, and a flat analysis reads the grade's block netlist with the same grade's tile
+netlist.
+
+The outline (127.44 um by 590.76 um), the pins with their positions, order and layers, the obstructed
+layers and the 36 bump sites are those of release 1.1, so the grade drops into the same chip floorplan,
+and `Placement and pins`_ and `Power hook-up`_ apply to it. The grade's port budgets, clock insertion,
+timing views and power are given beside those of the 900 MHz grade in `Clock hook-up`_, `Timing views
+against flat timing`_ and `Limits of the views`_. The scan chains are stitched again in the grade's
+build, and its stitching reports give their lengths, order and inversions.
 
 Timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,6 +476,10 @@ The views agree with flat timing within 1.4 ps at every port compared. The scan 
 against the functional period of 1.111 ns, which their shift budget does not use. The check fails as it
 should on a slow view from which the arcs of ``eg_credit[0]`` were deleted (``make compare-views-bad``).
 
+The views of the 1 GHz grade are compared with the grade's flat timing in the same way, at 1.000 ns, by
+``make checks-grade``. In the clean build of release 1.2 every one of the same 34 ports agrees within
+1.9 ps at SS and FF (run records, 1 GHz grade).
+
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
@@ -413,6 +492,8 @@ Limits of the views
   at the chip.
 - The views hold no power. The block's power at each load comes from its own runs (full load 54.59 mW,
   idle 2.43 mW, 25% load 19.39 mW at SS in the run records, Closure of flat timing and clock balance).
+  The 1 GHz grade's figures are 62.39 mW at full load, 2.95 mW at idle and 22.36 mW at 25% load at SS
+  (run records, 1 GHz grade).
 - The SPEF and the views come from the kit's one set of extraction rules, which serves every corner.
   There is no minimum or maximum RC corner, and the coupling capacitance counts as grounded, so no
   crosstalk enters the timing.
@@ -436,6 +517,7 @@ The views hold no power and one RC corner.            As `Limits of the views`_ 
 What the integrator must hold
 -----------------------------
 
+- ``clk`` at the period of the grade whose views the chip reads, 1.111 ns or 1.000 ns.
 - Both resets low for at least 60 ns with both clocks running, and each reset pin timed to one period of
   its clock with no hold requirement.
 - ``IN_ENABLE`` and ``OUT_ENABLE`` written after every APB reset, each link once its ingress and egress

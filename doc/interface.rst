@@ -6,7 +6,10 @@ east. Every 8 cycles it samples a request bitmap from each ingress link, grants 
 each link and at most one link to each output, and receives each granted cell as eight 64-bit beats.
 It sends each cell to its egress link as 16 cycles of 4 bits per tile, once the egress has returned a
 credit for it. An APB4 slave on its own clock holds the link enables and the status. This specification
-describes release 1.1, in which every link is disabled after an APB reset until software enables it.
+describes release 1.1, in which every link is disabled after an APB reset until software enables it, and
+release 1.2, which adds a 1 GHz speed grade of the same design beside the 900 MHz grade. In both grades
+every port and register behaves cycle for cycle as in release 1.1, and only the period of ``clk`` differs
+(see `Speed grades`_).
 
 The ingress, egress and scan ports are synchronous to ``clk``. The APB ports are synchronous to
 ``apb_clk``, which is asynchronous to ``clk``. Every functional input is sampled by a flip-flop with no
@@ -21,7 +24,8 @@ Clocks and resets:
 ==============  =====  ===  ===============================================================
 Port            Width  Dir  Meaning
 ==============  =====  ===  ===============================================================
-``clk``         1      in   core clock, 1,111 ps in function, 10 ns in scan shift
+``clk``         1      in   core clock in function, 1,111 ps in the 900 MHz grade and
+                            1,000 ps in the 1 GHz grade, 10 ns in scan shift
 ``rst_n``       1      in   core reset, active low, asynchronous, see `Resets`_
 ``apb_clk``     1      in   APB clock, 10 ns, asynchronous to ``clk``
 ``apb_rst_n``   1      in   APB reset, active low, asynchronous, see `Resets`_
@@ -439,6 +443,46 @@ cycle after both reset pins rise together          with 0 in both registers when
                                                    ``a6``. Otherwise it leaves at ``a4`` with the
                                                    write and 0 in the other register.
 =================================================  ===================================================
+
+Speed grades
+------------
+
+The 900 MHz and 1 GHz grades are built from the same RTL, so every count of ``clk`` cycles or edges in
+this specification holds in both, and the time that it stands for shrinks with the period:
+
+========================  ===========  ========  ========  =============================================
+Interval                  ``clk``      900 MHz   1 GHz     Span
+========================  ===========  ========  ========  =============================================
+period                    1 cycle      1.111 ns  1.000 ns
+grant delay               7 cycles     7.78 ns   7.00 ns   from cycle 0 to the grant pulse
+cut-through               4 cycles     4.44 ns   4.00 ns   from beat 0 at the west pins to the first
+                                                           nibble at the east pins
+frame                     8 cycles     8.89 ns   8.00 ns   from one sampling of ``ig_req`` to the next
+cell                      16 cycles    17.78 ns  16.00 ns  at the east pins, and the interval between the
+                                                           cells of one link at line rate
+configuration word        third edge   3.33 ns   3.00 ns   from the edge at which it leaves to the copy
+                                                           taking it
+``core_ready`` rising     fourth edge  4.44 ns   4.00 ns   from the edge at which the first word after a
+                                                           core reset leaves
+first status capture      fourth edge  4.44 ns   4.00 ns   from the later of ``rst_n`` rising and the
+                                                           APB block leaving reset
+next status capture       third edge   3.33 ns   3.00 ns   from the load of the previous capture
+========================  ===========  ========  ========  =============================================
+
+A count of edges starts at an event that is not an edge of ``clk``, so the time given for it is an upper
+bound, and the interval can be up to one period shorter.
+
+Figures stated in ``apb_clk`` cycles or in nanoseconds are the same in both grades. These are the APB
+transfers, the three ``apb_clk`` cycles between configuration words, ``CFG_BUSY``, the load of a status
+capture at the third rising edge of ``apb_clk``, the age of the snapshots (less than 7 ``apb_clk``
+periods at T3), the rise of ``core_ready`` less than 6 ``apb_clk`` periods after the later reset release,
+and the scan shift period of 10 ns. Some of these bounds include ``clk`` cycles, which only get shorter
+at 1 GHz, and they hold there as well. The minimum reset length of 60 ns (see `Resets`_) is the same in
+both grades. Rounded up, it is 55 ``clk`` periods at 1.111 ns and 60 at 1.000 ns, and six ``apb_clk``
+periods in both.
+
+``ID`` reads ``0x5842_0118`` in both grades, since the grade is not visible at the registers. The
+testbench figures below are counted in cycles and are held to the same limits in both grades.
 
 Testbench figures
 -----------------

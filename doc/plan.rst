@@ -970,3 +970,113 @@ The ECO's top holds 29,465 placed instances, the 29,415 of release 1.0 and the 5
 its own sign-off configuration with the top's limits, a frozen table against the released
 layout (ports, pins and their order, outline, clock tree, and the placement of every kept cell) and goals
 on its size and on its timing against release 1.0.
+
+Speed grades
+------------
+
+Release 1.2 adds a 1 GHz grade of release 1.1 for the chips of the faster fabric, whose planes run ``clk``
+at 1.000 ns. The 900 MHz grade stays the released product for the other chips, and make builds both. The
+grade is release 1.1's design implemented again from its RTL, the released RTL with the patch of release
+1.1, in build folders of its own (``build/1ghz/``). Its testbench is release 1.1's, run at the grade's
+period, so every port and register behaves cycle for cycle as in release 1.1, ``ID`` included.
+
+What stays is what the chip and its software see: the RTL and the testbench, the outlines (tile
+116.64 x 58.32 um, top 127.44 x 590.76 um), the top's pins with their positions, order and layers, the
+tile column with its band and channels, the routing layers (M6 in the tile, M7 at the top) and the supply
+on M8 and M9 with its bumps, the share of the drop between the levels (1.8% top, 0.6% tile), the limit of
+25% SLVT instances, the definitions of the power figures, the uncertainties and derates, APB and scan
+shift at 100 MHz, and the external port budgets in picoseconds, since the neighbours' clock-to-output and
+wire delays do not shrink with the period. The tile's pins are copied from the released floorplan, so
+that the top's ``ig_data`` and ``eg_data`` pins, which face them, stay in place.
+
+What changes is the constraints at 1.000 ns, the tile's budgets for the two clock gate enables that come
+from the top, and whatever the layout's own repairs choose at the new period: sizes, buffers and the
+threshold voltage mix. The layout scripts and their settings are the release's. The grade has its own
+constraints (``constraints/LEVEL_1ghz.*.sdc``, with the top's shift constraints shared) and sign-off
+configurations, ``xbar_tile_1ghz`` and ``xbar_core_1ghz``, whose limits are release 1.1's with the
+period of ``clk`` at 1.000 ns in ``func``. The top keeps its ceiling of 34,000 cells.
+
+Budgets at both periods
+~~~~~~~~~~~~~~~~~~~~~~~
+
+As in `Boundary budgets`_, the time inside is the period less the outside budget and the setup
+uncertainty. Every port of the block loses the whole 111 ps inside. ``eg_credit`` keeps the least.
+
+===================================================  ======  ==============  ==============  ==============
+Path                                                 Kind    Outside         Inside at       Inside at
+                                                                             1.111 ns        1.000 ns
+===================================================  ======  ==============  ==============  ==============
+``ig_req``, ``ig_data`` at the top                   input   450 ps          628 ps          517 ps
+``eg_credit`` at the top                             input   550 ps          528 ps          417 ps
+``ig_grant_valid``, ``ig_grant_port``, ``ig_frame``  output  500 ps          578 ps          467 ps
+``eg_data``, ``eg_valid``, ``eg_first``,             output  450 ps          628 ps          517 ps
+``core_ready``
+``apb_*`` against ``apb_clk``                        both    5 ns            4,967 ps        4,967 ps
+``scan_in``, ``scan_out`` at the top, in function    both    100 ps          978 ps          867 ps
+tile ``in_data``, ``out_data``                       both    600 ps          478 ps          367 ps
+tile ``sel_valid``, ``sel_port``, ``in_enable``,     input   700 ps          378 ps          267 ps
+``rst``
+tile ``drain_start``                                 input   700 ps, 590 ps  378 ps          377 ps
+                                                             at 1.000 ns
+tile ``clk_en``                                      input   600 ps, 530 ps  478 ps          437 ps
+                                                             at 1.000 ns
+tile scan ports in function                          both    600 ps          478 ps          367 ps
+===================================================  ======  ==============  ==============  ==============
+
+In shift both grades keep the budgets of `Boundary budgets`_ (2 ns at the top, 3 ns at the tile), and
+the paths from ``rst_n`` into its synchronizer and between the clocks are bounded by one period of
+``clk``, 1,000 ps in the grade's ``func`` mode.
+
+Clock gate enables of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_en`` enables the tile's root gate and ``drain_start`` the row gates. Each enable is required at its
+gate's clock pin, which lies above the tree that the gate drives, so the path inside the tile loses the
+tree's insertion below the gate: all of it (208 ps at SS) for the root gate, wherever the gate is
+placed, and the part below the row gates for those. At 1.000 ns with the released budgets the tile's
+layout missed on both, by 5.8 ps at the root gate and 1.2 ps at a row gate on the global routes, and the
+whole path from the broadcast's launch register to the gate had time to spare. The two budgets were
+therefore moved outward from the flat paths: ``drain_start`` from 700 to 590 ps and ``clk_en`` from 600
+to 530 ps, which leaves both levels a margin. The other broadcast inputs keep 700 ps.
+
+==================  ===========  ==============  =====================  ======================
+Enable              Budget       Whole path,     Tile alone, at its     Left to the top
+                                 flat, SS        budget, SS
+==================  ===========  ==============  =====================  ======================
+``clk_en``          530 ps       +228.9 ps       +74.4 ps               about +155 ps
+``drain_start``     590 ps       +203.5 ps       +63.5 ps               about +140 ps
+==================  ===========  ==============  =====================  ======================
+
+The whole-path figures are the worst path through each of these tile pins in the own flat timing check
+of the grade's top with its tiles (``build/1ghz/checks/timing/func_ss_paths_boundary.txt``). The tile's
+figures are from its routed report (``build/1ghz/tile/reports/routed_func_paths.txt``). The top's share
+is the difference, since the two levels time the tile's clock from different references. The row gates
+stay where the tile's floorplan puts them, one in each output band.
+
+Closure at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 1.000 ns maps the matcher's accept cone for the shorter period, so the grade's top starts
+from another netlist than release 1.1's (17,582 cells against 17,376). The placed top, before any timing
+repair and with ideal clocks, misses by 122.7 ps on that cone, from the accept pointers to the grant
+registers, through 17 cells whose high-fanout nets are still unbuffered. The repairs of the clock tree
+stage size and buffer that cone and swap some of it to SLVT, which leaves +81.5 ps after the tree and
++22.0 ps on the global routes, with no overflow, before detailed routing. After routing the top has
++32.9 ps at SS and the tile +53.5 ps. The plan's other levers, more SLVT on the accept cone and the
+accept arbiters placed beside the grant registers, were not needed and were not applied. SLVT ends at
+1.8% of the tile's cells, 4.4% of the top's and 2.2% of the block.
+
+Hold does not scale with the period, so it is repaired to the same margins as in release 1.1: the top
+holds by 4.1 ps at FF in its sign-off and by 7.5 ps in the flat timing of the top with its tiles.
+
+Size and power
+~~~~~~~~~~~~~~
+
+The grade's tile has 19,637 placed cells and its top 29,933, against 19,307 and 29,465 in release 1.1,
+so the block holds 187,029 instances. The top's 468 extra cells are repair and hold buffers, within the
+34,000 of its ceiling and at 77.7% utilization of its free area.
+
+Dynamic power grows with the clock. With release 1.1's workloads and definitions, the own power check
+gives 62.39 mW at full load at SS (54.60 mW at 900 MHz), 4.7% at idle and 35.8% at 25% load (35.8 to
+36.3% over seeds 1 to 3), and the drop at 1.25 times full load is 0.71% on VDD and 0.70% on VSS with the
+tile's drop added to the top's, against the limit of 3%.
