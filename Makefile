@@ -132,16 +132,23 @@ RECORD_PICTURES := core-placement:core/pictures/core_placement.png:160 \
   core-band-placement:core/pictures/core_placement_band.png:700 \
   core-band-clock:core/pictures/core_clock_band.png:500 \
   tile-placement:tile/pictures/placement.png:700 tile-rows:tile/pictures/rows.png:700 \
-  tile-layout:tile/pictures/layout.png:700 eco-band:eco/pictures/eco_band.png:700
+  tile-layout:tile/pictures/layout.png:700 eco-band:eco/pictures/eco_band.png:700 \
+  grade-core-band-placement:1ghz/core/pictures/core_placement_band.png:700 \
+  grade-tile-layout:1ghz/tile/pictures/layout.png:700
 
 # the routed top with its tiles' layout, drawn from the merged GDS
 $(BUILD)/core/pictures/core_gds.png: $(BUILD)/core/final.gds scripts/gds_picture.py
 	@mkdir -p $(@D)
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $< --out $@ --width 300 --height 1400
 
-record-pictures: $(BUILD)/core/pictures/core_gds.png $(BUILD)/eco/pictures/eco_band.png
+$(GRADE_BUILD)/core/pictures/core_gds.png: $(GRADE_BUILD)/core/final.gds scripts/gds_picture.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $< --out $@ --width 300 --height 1400
+
+record-pictures: $(BUILD)/core/pictures/core_gds.png $(BUILD)/eco/pictures/eco_band.png $(GRADE_BUILD)/core/pictures/core_gds.png
 	@mkdir -p runs/pictures
 	cp $(BUILD)/core/pictures/core_gds.png runs/pictures/core-layout.png
+	cp $(GRADE_BUILD)/core/pictures/core_gds.png runs/pictures/grade-core-layout.png
 	@for entry in $(RECORD_PICTURES); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; source=$${rest%%:*}; width=$${rest##*:}; \
 	  convert $(BUILD)/$$source -resize $${width}x -colors 64 runs/pictures/$$name.png || exit 1; \
@@ -150,4 +157,17 @@ record-pictures: $(BUILD)/core/pictures/core_gds.png $(BUILD)/eco/pictures/eco_b
 	cp $(BUILD)/checks/ir/xbar_tile.png runs/pictures/tile-drop.png
 	convert $(BUILD)/checks/drop/map/VDD.png -resize 500x -colors 64 runs/pictures/full-load-drop-vdd.png
 	convert $(BUILD)/checks/drop/map/VSS.png -resize 500x -colors 64 runs/pictures/full-load-drop-vss.png
+	convert $(GRADE_BUILD)/checks/drop/map/VDD.png -resize 500x -colors 64 runs/pictures/grade-full-load-drop-vdd.png
 .PHONY: record-pictures
+
+# cells of each level's final netlist by unit and threshold voltage flavour
+vt-mix:
+	@for level in tile core; do \
+	  mkdir -p $(BUILD)/$$level/reports; \
+	  $(PYTHON) scripts/vt_mix.py $(BUILD)/$$level/final.v > $(BUILD)/$$level/reports/vt_mix.txt || exit 1; \
+	  cat $(BUILD)/$$level/reports/vt_mix.txt; \
+	done
+
+vt-mix-grade:
+	$(GRADE_MAKE) vt-mix
+.PHONY: vt-mix vt-mix-grade
