@@ -868,8 +868,9 @@ egress and takes the egress budget. The scan ports run straight to the tiles' ch
 100 ps leaves most of the tile's 600 ps for the wire to the farthest tile. At the top's sign-off the worst
 broadcast path, from a launch register through its repeaters into a tile's timing view, has 230 ps of
 slack at SS. Placed slack at SS is held within 5% of the period (56 ps) before routing, with scan
-flip-flops and clock gates in place. SLVT cells are at most 25% of the instances. LVT is the main
-flavour, and RVT recovers leakage on paths with slack.
+flip-flops and clock gates in place. SLVT cells are at most 25% of the instances. Most cells are RVT
+(24,429 of the 29,465 of release 1.1's top), and LVT and SLVT cells stand where a path needs their
+speed.
 
 Size by unit
 ~~~~~~~~~~~~
@@ -1057,7 +1058,7 @@ Closure at 1.000 ns
 ~~~~~~~~~~~~~~~~~~~
 
 Synthesis at 1.000 ns maps the matcher's accept cone for the shorter period, so the grade's top starts
-from another netlist than release 1.1's (17,582 cells against 17,376). The placed top, before any timing
+from another netlist than release 1.1's (17,582 cells against 17,276 for the same RTL at 1.111 ns). The placed top, before any timing
 repair and with ideal clocks, misses by 122.7 ps on that cone, from the accept pointers to the grant
 registers, through 17 cells whose high-fanout nets are still unbuffered. The repairs of the clock tree
 stage size and buffer that cone and swap some of it to SLVT, which leaves +81.5 ps after the tree and

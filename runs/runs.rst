@@ -37,6 +37,17 @@ clean build, recorded       f380f8e  tile   GDS, SIGNOFF PASS    +71.9     0    
 clean build, recorded       f380f8e  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.1`_
 ECO of release 1.1          f380f8e  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,695           `Release 1.1 ECO`_
 release, ECO                f380f8e  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,695           `Release 1.1`_
+1 GHz, released budgets     working  tile   global routes        -5.8      -7.0    +10.3      none      n/a    n/a             `1 GHz grade`_
+1 GHz, pins placed anew     working  top    GDS, routed          +28.0     0       +6.8       0         n/a    n/a             `1 GHz grade`_
+1 GHz, pins copied          9402a92  tile   GDS, sign-off        +59.3     0       +4.5       0         0      3,932           `1 GHz grade`_
+1 GHz, pins copied          9402a92  top    GDS, sign-off        +42.9     0       +4.1       0         0      3,726           `1 GHz grade`_
+clean build, recorded       4eb1512  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Release 1.2`_
+clean build, recorded       4eb1512  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.2`_
+clean build, ECO            4eb1512  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,695           `Release 1.2`_
+clean build, 1 GHz          4eb1512  tile   GDS, SIGNOFF OPEN    +59.3     0       +4.5       0         0      3,932           `Release 1.2`_
+clean build, 1 GHz          4eb1512  top    GDS, SIGNOFF OPEN    +42.9     0       +4.1       0         0      3,726           `Release 1.2`_
+release, 1 GHz              4eb1512  tile   GDS, release FAIL    +59.3     0       +4.5       0         0      3,932           `Release 1.2`_
+release, 1 GHz              4eb1512  top    GDS, release FAIL    +42.9     0       +4.1       0         0      3,726           `Release 1.2`_
 ==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
 
 Runs of the testbench alone, which changed no layout, are recorded in `Testbench gaps closed`_.
@@ -48,3 +59,5 @@ Runs of the testbench alone, which changed no layout, are recorded in `Testbench
 .. _Release 1.0: release.rst
 .. _Release 1.1: release-1.1.rst
 .. _Release 1.1 ECO: eco.rst
+.. _1 GHz grade: grade-1ghz.rst
+.. _Release 1.2: release-1.2.rst

@@ -18,6 +18,25 @@ xbar_core,setup_slack_ns,0.083688
 xbar_core,synth_cells,17368
 xbar_core,timed_endpoints,21828
 xbar_core,wire_length_um,281830
+xbar_core_1ghz,bench_cut_through_cycles,4
+xbar_core_1ghz,bench_cycles,2007
+xbar_core_1ghz,bench_grant_delay_cycles,7
+xbar_core_1ghz,bench_link_rate_pct,100
+xbar_core_1ghz,bench_window_from_ns,335
+xbar_core_1ghz,bench_window_to_ns,1935
+xbar_core_1ghz,cell_area_um2,3726.33
+xbar_core_1ghz,core_area_um2,75217.6
+xbar_core_1ghz,die_area_um2,75286.5
+xbar_core_1ghz,excepted_endpoints,452
+xbar_core_1ghz,exceptions,26
+xbar_core_1ghz,hold_slack_ns,0.004091
+xbar_core_1ghz,max_delays_ns,11
+xbar_core_1ghz,period_ns,1
+xbar_core_1ghz,power_mw,58.0925
+xbar_core_1ghz,setup_slack_ns,0.042896
+xbar_core_1ghz,synth_cells,17574
+xbar_core_1ghz,timed_endpoints,21828
+xbar_core_1ghz,wire_length_um,281412
 xbar_core_eco,bench_cut_through_cycles,4
 xbar_core_eco,bench_cycles,1989
 xbar_core_eco,bench_grant_delay_cycles,7
@@ -55,3 +74,21 @@ xbar_tile,setup_slack_ns,0.071879
 xbar_tile,synth_cells,16636
 xbar_tile,timed_endpoints,27182
 xbar_tile,wire_length_um,173201
+xbar_tile_1ghz,bench_cut_through_cycles,4
+xbar_tile_1ghz,bench_cycles,2007
+xbar_tile_1ghz,bench_grant_delay_cycles,7
+xbar_tile_1ghz,bench_link_rate_pct,100
+xbar_tile_1ghz,bench_window_from_ns,335
+xbar_tile_1ghz,bench_window_to_ns,1935
+xbar_tile_1ghz,cell_area_um2,3931.48
+xbar_tile_1ghz,core_area_um2,6307.89
+xbar_tile_1ghz,die_area_um2,6802.44
+xbar_tile_1ghz,excepted_endpoints,0
+xbar_tile_1ghz,exceptions,2
+xbar_tile_1ghz,hold_slack_ns,0.004489
+xbar_tile_1ghz,period_ns,1
+xbar_tile_1ghz,power_mw,6.68314
+xbar_tile_1ghz,setup_slack_ns,0.059333
+xbar_tile_1ghz,synth_cells,16870
+xbar_tile_1ghz,timed_endpoints,27182
+xbar_tile_1ghz,wire_length_um,168175

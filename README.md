@@ -1,6 +1,7 @@
 # Pakokku-XBAR
 
-Pakokku-XBAR is the 24-link cell-switching core of one fabric plane, in the ASAP7 PDK at 900 MHz. Ingress
+Pakokku-XBAR is the 24-link cell-switching core of one fabric plane, in the ASAP7 PDK at 900 MHz and, from
+release 1.2, in a second speed grade at 1 GHz. Ingress
 blocks to the west request 64-byte cells every 8-cycle frame and stream each granted cell as 64-bit beats.
 A matcher in the central band runs three iterations of iSLIP per frame, and eight hardened tiles, each an
 8-bit slice of every beat, switch the cells through a 24-by-24 crossbar into per-output cell buffers. The
@@ -15,75 +16,88 @@ Release 1.1 resets the link enables `IN_ENABLE` and `OUT_ENABLE` to 0, so that n
 software enables it, and reads `ID` as `0x5842_0118`. It is made as an ECO of 50 cells on the routed top
 of release 1.0, whose RTL and scripts are unchanged. The tiles are release 1.0's.
 
+Release 1.2 adds the 1 GHz grade: release 1.1's RTL and testbench implemented again with `clk` at 1.000
+ns, with the same outline, pins, layers and bumps, so that it drops into the same chip floorplan. Its
+views carry the grade in their names (`build/1ghz/*/handoff/xbar_*_1ghz.*`), and it reads the same `ID`.
+The 900 MHz grade stays the release for the other chips, and make builds both.
+
 The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the contracts
 with the neighbouring blocks and the hand-off views in `doc/integration.rst`, and the review of the plan
 in `doc/design_review.rst`. `runs/` holds the table of layout runs and their records.
 
 ## Status
 
-Release 1.1 is commit `f380f8e`. `make signoff` from an empty `build/` at that commit gave SIGNOFF PASS
-for the tile, for the top of release 1.0 and for the top with the ECO, and every own check passed on both
-tops: four-state start, scan shift through all 36 chains, flat timing of the top with its tiles at SS, TT
-and FF in both modes, power ratios over three seeds, SLVT share, utilization, clock figures, the drop
-maps and the full-load drop at 1.25 times full-load power, with the release 1.0 top's views against flat
-timing and its LEF against the layout. The ECO's netlist was proved equal to the patched RTL. `signoff
-run --release` of the ECO's configuration then gave SIGNOFF PASS on the same build. All runs are recorded
-in `runs/signoff.csv` and in the run records (Release 1.1, Release 1.1 ECO). `signoff/pending` is empty.
+Release 1.2 is commit `4eb1512`. `make signoff` from an empty `build/` at that commit built release 1.0,
+the ECO of release 1.1 and both levels of the 1 GHz grade, and gave SIGNOFF PASS for the tile, the release
+1.0 top, the ECO's top and the grade's top. The grade's tile gave SIGNOFF OPEN: every check passed but the
+gate simulation, whose one miss stands in `signoff/pending`, so the grade's tile, and with it the grade,
+is not signed off. The testbench's `idle_single` run, started from the gate simulation's third random
+state at 1.000 ns, draws no frame that needs a third-iteration match and fails its own coverage
+condition, on the RTL as on the netlists. The grade changes no testbench, so the miss stays listed until
+a testbench change makes that run reach the third iteration from every start. Every own check passed on
+the three tops, the grade's top views agree with its flat timing, and the grade's and the ECO's routed
+top netlists were proved equal to the patched RTL. `signoff run --release` passed for the grade's top
+and failed for the grade's tile on its open item (run records, Release 1.2).
 
-Release 1.0 is commit `57e2786`, and make still builds it: the released RTL, constraints and layout
-scripts are unchanged and held by the lock, and its sign-off figures came out equal in the release 1.1
-build. What changed from release 1.0: the enables reset to 0 and `ID` reads `0x5842_0118`, by a patch of
-two RTL constants and a testbench patch in `eco/` that make applies to copies, and on the routed top 48
-AND2 gates, one OR2 and one buffer are added on fillers beside their registers, with 101 nets routed
-again and no kept cell moved. Every register keeps its instance, scan connection and clock. The hand-off
-views of the ECO's top are in `build/eco/handoff/`, and `build/eco/reports/handoff_changes.rst` states
-their differences from release 1.0's: an equal LEF, 50 instances added to the netlist, timing arcs of 93
-APB pins changed by at most 3.2 ps, and the reference pin of the APB port budgets in the SDC.
+Release 1.1 is commit `f380f8e` and stays signed off: its figures and those of release 1.0 came out
+equal in the release 1.2 build. Release 1.1 resets the enables to 0 and reads `ID` as `0x5842_0118`, by
+a patch of two RTL constants and a testbench patch in `eco/` that make applies to copies, and on the
+routed top of release 1.0 (commit `57e2786`) 48 AND2 gates, one OR2 and one buffer are added on fillers
+beside their registers. The hand-off views of the ECO's top are in `build/eco/handoff/`.
 
-Still open are the testbench's listed misses: four mutant survivors at the top and two in the tile that
-no port shows, five of them caught by the own clock gate check (run records, Release 1.0, Open
-weaknesses, and Release 1.1).
+The 1 GHz grade closed with the release's layout scripts: synthesis at 1.000 ns and the flow's repairs
+met the matcher's accept cone, and the tile's budgets for the clock gate enables `clk_en` and
+`drain_start`, which the top sends, were moved from the flat paths to 530 and 590 ps. Its views are in
+`build/1ghz/tile/handoff/` and `build/1ghz/core/handoff/`, and `build/1ghz/*/reports/handoff_changes.rst`
+states their differences from release 1.1's. The top's ports, pins, pin order and outline equal release
+1.0's (the sign-off's frozen check).
+
+Still open are the tile's gate simulation miss of the grade and the testbench's listed misses: four mutant
+survivors at the top and two in the tile that no port shows, five of them caught by the own clock gate
+check (run records, Release 1.0, Open weaknesses, and Release 1.1).
 
 The requirements' estimate of about 241,000 instances assumed 28,000 a tile. At the largest buffer
 depth (28 beats) a tile has 19,307 placed cells and the top 29,415, so the block has 183,871. The
 specification's planned sizes were corrected to these counts, and nothing was added to reach a size.
+In the 1 GHz grade the tile has 19,637 placed cells and the top 29,933, 187,029 in all.
 
 ## Targets and results
 
-Figures are from the clean build of release 1.1 at commit `f380f8e`: the whole sign-off runs (`make
+Figures are from the clean build of release 1.2 at commit `4eb1512`: the whole sign-off runs (`make
 signoff`, which runs `signoff run signoff/NAME.toml --record`), the project's own checks of the same
-build, and the testbench's runs within the sign-off. The tile and the release 1.0 top gave the same
-figures as the clean build of release 1.0 at `57e2786`.
+build, and the testbench's runs within the sign-off. The tile, the release 1.0 top and the release 1.1
+top gave the same figures as the clean builds of release 1.0 at `57e2786` and release 1.1 at `f380f8e`.
+The 1 GHz columns are the grade's, at 1.000 ns, whose tile is not signed off (see Status).
 
-| Target | Limit | Tile | Top, release 1.0 | Top, release 1.1 | Source |
-|---|---|---|---|---|---|
-| setup slack, func, SS, 1.111 ns | at least 0 | +71.9 ps | +83.7 ps | +83.7 ps | sign-off |
-| hold slack, worst corner (FF) | at least 0 | +10.0 ps | +3.9 ps | +3.9 ps | sign-off |
-| setup slack, scan shift at 100 MHz, SS | at least 0 | +6,687 ps | +4,767 ps | +4,767 ps | sign-off |
-| port registers from the mean clock arrival | 30 ps | 10.3 ps | 14.2 ps | 14.2 ps | sign-off |
-| clock slew at TT | 60 ps | 38.1 ps | 35.4 ps | 35.4 ps | sign-off |
-| flat timing, tiles in the top, setup | at least 0 | | +74.4 ps (func SS) | +74.4 ps (func SS) | own check |
-| flat timing, tiles in the top, hold | at least 0 | | +7.1 ps (func FF); +14.0 TT, +20.0 SS | +7.1 ps (func FF); +14.0 TT, +20.0 SS | own check |
-| flat clock skew, all 54,214 registers | | | 33 ps SS, 21 ps FF | 33 ps SS, 21 ps FF | own check |
-| SLVT share of instances | 25% | 0.6% | 4.7% (1.3% of the block) | 4.7% (1.3% of the block) | own check |
-| tile outline, starting utilization | 2:1, 50% | 116.64 x 58.32 um, 49.8% | | | floorplan check |
-| die area | 6,803 um2 tile, 75,290 um2 top | 6,802 um2 | 75,286 um2 | 75,286 um2 | sign-off |
-| channels between tiles | 10 um | | 8.1 um | 8.1 um | floorplan |
-| routing layers | M6, M7 | M6 | M7, supply M9 | M7, supply M9 | sign-off |
-| static drop at full load, sign-off's activity | 0.6% tile, 1.8% top | 0.19% | 0.65% | 0.65% | sign-off |
-| static drop at 1.25 times full load, tile added to top | 3% each rail | | VDD 0.58%, VSS 0.58% at 68.2 mW | VDD 0.58%, VSS 0.58% at 68.3 mW | own check |
-| full-load power, SS | | | 54.59 mW (54.59 to 54.62 over seeds 1 to 3) | 54.60 mW (54.60 to 54.62) | own check |
-| idle power over full load | 15% | | 4.5% (2.43 mW); 4.5% over seeds 1 to 3 | 4.5% (2.43 mW); 4.5% over seeds 1 to 3 | own check |
-| 25% load power over full load | 40% | | 35.5% (19.39 mW); 35.5 to 36.0% over seeds 1 to 3 | 35.4% (19.35 mW); 35.4 to 36.0% over seeds 1 to 3 | own check |
-| link rate | at least 99% | | 100% | 100% | testbench |
-| cut-through, west to east pins | 6 cycles | | 4 | 4 | testbench |
-| grant delay | 9 cycles | | 7 | 7 | testbench |
-| DRC, LVS | no class beyond a stock block's | 0, pass | 0, pass | 0, pass | sign-off |
-| line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
-| mutants caught, all and control | 85%, 70% | 100%, 90% | 97%, 85% | 97%, 85% | sign-off |
-| placed instances | 19,307 and 29,415 planned | 19,307 | 29,415 | 29,465 | sign-off |
-| ECO: cells added, removed, resized, moved | at most 50, 0, 0, 0 (own goals) | | | 50, 0, 0, 0 | sign-off |
-| ECO: nets routed again | at most 101 (own goal) | | | 101 | sign-off |
+| Target | Limit | Tile | Top, release 1.0 | Top, release 1.1 | Tile, 1 GHz | Top, 1 GHz | Source |
+|---|---|---|---|---|---|---|---|
+| setup slack, func, SS, 1.111 ns (1.000 ns in the 1 GHz grade) | at least 0 | +71.9 ps | +83.7 ps | +83.7 ps | +59.3 ps | +42.9 ps | sign-off |
+| hold slack, worst corner (FF) | at least 0 | +10.0 ps | +3.9 ps | +3.9 ps | +4.5 ps | +4.1 ps | sign-off |
+| setup slack, scan shift at 100 MHz, SS | at least 0 | +6,687 ps | +4,767 ps | +4,767 ps | +6,738 ps | +4,772 ps | sign-off |
+| port registers from the mean clock arrival | 30 ps | 10.3 ps | 14.2 ps | 14.2 ps | 9.1 ps | 27.2 ps | sign-off |
+| clock slew at TT | 60 ps | 38.1 ps | 35.4 ps | 35.4 ps | 32.6 ps | 31.0 ps | sign-off |
+| flat timing, tiles in the top, setup | at least 0 |  | +74.4 ps (func SS) | +74.4 ps (func SS) |  | +32.9 ps (func SS) | own check |
+| flat timing, tiles in the top, hold | at least 0 |  | +7.1 ps (func FF); +14.0 TT, +20.0 SS | +7.1 ps (func FF); +14.0 TT, +20.0 SS |  | +7.5 ps (func FF); +12.2 TT, +23.4 SS | own check |
+| flat clock skew, all 54,214 registers |  |  | 33 ps SS, 21 ps FF | 33 ps SS, 21 ps FF |  | 46 ps SS | own check |
+| SLVT share of instances | 25% | 0.6% | 4.7% (1.3% of the block) | 4.7% (1.3% of the block) | 1.8% | 4.4% (2.2% of the block) | own check |
+| tile outline, starting utilization | 2:1, 50% | 116.64 x 58.32 um, 49.8% |  |  | same outline |  | floorplan check |
+| die area | 6,803 um2 tile, 75,290 um2 top | 6,802 um2 | 75,286 um2 | 75,286 um2 | 6,802 um2 | 75,286 um2 | sign-off |
+| channels between tiles | 10 um |  | 8.1 um | 8.1 um |  | 8.1 um | floorplan |
+| routing layers | M6, M7 | M6 | M7, supply M9 | M7, supply M9 | M6 | M7, supply M9 | sign-off |
+| static drop at full load, sign-off's activity | 0.6% tile, 1.8% top | 0.19% | 0.65% | 0.65% | 0.24% | 0.74% | sign-off |
+| static drop at 1.25 times full load, tile added to top | 3% each rail |  | VDD 0.58%, VSS 0.58% at 68.2 mW | VDD 0.58%, VSS 0.58% at 68.3 mW |  | VDD 0.71%, VSS 0.70% at 78.0 mW | own check |
+| full-load power, SS |  |  | 54.59 mW (54.59 to 54.62 over seeds 1 to 3) | 54.60 mW (54.60 to 54.62) |  | 62.39 mW (62.32 to 62.40 over seeds 1 to 3) | own check |
+| idle power over full load | 15% |  | 4.5% (2.43 mW); 4.5% over seeds 1 to 3 | 4.5% (2.43 mW); 4.5% over seeds 1 to 3 |  | 4.7% (2.95 mW); 4.7% over seeds 1 to 3 | own check |
+| 25% load power over full load | 40% |  | 35.5% (19.39 mW); 35.5 to 36.0% over seeds 1 to 3 | 35.4% (19.35 mW); 35.4 to 36.0% over seeds 1 to 3 |  | 35.8% (22.36 mW); 35.8 to 36.3% over seeds 1 to 3 | own check |
+| link rate | at least 99% |  | 100% | 100% |  | 100% | testbench |
+| cut-through, west to east pins | 6 cycles |  | 4 | 4 |  | 4 | testbench |
+| grant delay | 9 cycles |  | 7 | 7 |  | 7 | testbench |
+| DRC, LVS | no class beyond a stock block's | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | sign-off |
+| line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
+| mutants caught, all and control | 85%, 70% | 100%, 90% | 97%, 85% | 97%, 85% | 100%, 90% | 97%, 85% | sign-off |
+| placed instances | 19,307 and 29,415 planned | 19,307 | 29,415 | 29,465 | 19,637 | 29,933 | sign-off |
+| ECO: cells added, removed, resized, moved | at most 50, 0, 0, 0 (own goals) |  |  | 50, 0, 0, 0 |  |  | sign-off |
+| ECO: nets routed again | at most 101 (own goal) |  |  | 101 |  |  | sign-off |
 
 ## Building and testing
 
@@ -92,10 +106,11 @@ equivalence tools listed with their versions in `tools/README.rst`, and OpenROAD
 Python 3. `build/` holds every result and is made anew by make.
 
 | Command | What it does |
-|---|---|
-| `make check` | the test command: lock, testbench with coverage and mutants at both levels, the clock gate check in the four-state simulator with its failing case, the tile through placement with its gate and equivalence check, early sign-off of both levels, the floorplan check with its failing case, the patched testbench on the patched RTL, and the ECO's patch derivation with its failing case |
-| `make` | both levels of release 1.0 from RTL to GDS, with the hand-off views in `build/tile/handoff/` and `build/core/handoff/`, then the ECO of release 1.1 on the routed top, with its views in `build/eco/handoff/` |
-| `make signoff` | `make`, then the whole sign-off of the tile, the release 1.0 top and the ECO's top, the own checks on both tops, and the equivalence of the ECO's netlist with the patched RTL |
+|---|---|---|---|---|---|---|---|
+| `make check` | the test command: lock, testbench with coverage and mutants at both levels, the clock gate check in the four-state simulator with its failing case, the tile through placement with its gate and equivalence check, early sign-off of both levels, the floorplan check with its failing case, the patched testbench on the patched RTL of the ECO and of both grade levels, and the ECO's patch derivation with its failing case |
+| `make` | both levels of release 1.0 from RTL to GDS, with the hand-off views in `build/tile/handoff/` and `build/core/handoff/`, then the ECO of release 1.1 on the routed top, with its views in `build/eco/handoff/`, then both levels of the 1 GHz grade in `build/1ghz/`, with their views and their differences from release 1.1's |
+| `make signoff` | `make`, then the whole sign-off of the tile, the release 1.0 top and the ECO's top, the own checks on both tops, and the equivalence of the ECO's netlist with the patched RTL, then the same for both levels of the 1 GHz grade |
+| `make grade`, `make checks-grade`, `make equivalence-grade`, `make vt-mix-grade` | the 1 GHz grade alone, its own checks, the equivalence of its routed top with the patched RTL, and its cells by unit and threshold voltage |
 | `make sim` | every testbench run in Verilator and in the four-state simulator |
 | `make sim-clock-gates` | every testbench run in both simulators with a probe on each clock gate, which holds every gate to the edges that the specification's clock gating rules allow; `make sim-clock-gates-bad` must fail on a copy of the RTL whose tile root gate never closes |
 | `make route-eco`, `make checks-eco` | the ECO alone, and the own checks on its layout |
