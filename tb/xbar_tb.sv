@@ -358,14 +358,14 @@ module xbar_tb;
       cycles(2 * CELL_BEATS * $urandom_range(3, 1));
     end
 
-    // dense requests, which need the later iterations
+    // dense requests, then one frame planned against the pointers, which needs the third iteration
     for (int k = 0; k < 3; k++) begin
       for (int c = 0; c < 16; c++)
         bench.add_random_cells($urandom_range(LINKS - 1, 0), 6);
       cycles(2 * CELL_BEATS * $urandom_range(3, 1));
     end
     cycles(60);
-    bench.alternate_frames = 0;
+    plan_third_iteration();
     drain();
     if (bench.model.first_after_idle == 0)
       bench.fail("no first-iteration accept in a frame after an empty frame");
@@ -823,6 +823,91 @@ module xbar_tb;
     end
     apb_write(ADDRESS_OUT_ENABLE, 32'h00FF_FFFF);
     drain();
+  endtask
+
+  // one frame planned against the model's pointers: consecutive inputs a, b and c request {x, y, z},
+  // {y, z} and {z}, so that a takes x in the first iteration, b takes y in the second and c takes z in
+  // the third
+  function automatic bit circular_before(int pointer, int first, int second);
+    return (first - pointer + LINKS) % LINKS < (second - pointer + LINKS) % LINKS;
+  endfunction
+
+  task automatic plan_third_iteration();
+    int before_plan;
+    int a;
+    int b;
+    int c;
+    int x;
+    int y;
+    int z;
+    int first_input;
+    int first_output;
+    bit found;
+    bit space;
+    string text;
+    bench.alternate_frames = 0;
+    bench.plan_frames = 1;
+    foreach (bench.plan[i])
+      bench.plan[i] = '0;
+    for (int k = 0; k < 3000 && bench.cells_in_flight(); k++)
+      @(posedge clk);
+    space = 0;
+    for (int k = 0; k < 40 && !space; k++) begin
+      cycles(CELL_BEATS);
+      space = 1;
+      foreach (bench.model.space_state[j])
+        if (bench.model.space_state[j] != 1)
+          space = 0;
+    end
+    if (!space)
+      bench.fail("an output without space before the frame planned for the third iteration");
+    $display("bench: idle_single: random rounds made %0d third-iteration frames",
+             bench.model.third_iteration_frames);
+
+    found = 0;
+    first_input = $urandom_range(LINKS - 1, 0);
+    first_output = $urandom_range(LINKS - 1, 0);
+    for (int k = 0; k < LINKS && !found; k++)
+      for (int xk = 0; xk < LINKS && !found; xk++)
+        for (int zk = 0; zk < LINKS && !found; zk++)
+          for (int yk = 0; yk < LINKS && !found; yk++) begin
+            a = (first_input + k) % LINKS;
+            b = (a + 1) % LINKS;
+            c = (a + 2) % LINKS;
+            x = (bench.model.accept_pointer[a] + xk) % LINKS;
+            y = (first_output + yk) % LINKS;
+            z = (first_output + zk) % LINKS;
+            found = x != y && x != z && y != z && circular_before(bench.model.grant_pointer[z], a, b) &&
+                    circular_before(bench.model.grant_pointer[z], b, c) &&
+                    circular_before(bench.model.grant_pointer[y], a, b) &&
+                    circular_before(bench.model.accept_pointer[a], x, y) &&
+                    circular_before(bench.model.accept_pointer[a], x, z) &&
+                    circular_before(bench.model.accept_pointer[b], y, z);
+          end
+    if (!found) begin
+      bench.fail("no frame found that needs the third iteration");
+      return;
+    end
+
+    before_plan = bench.model.third_iteration_frames;
+    bench.plan[a] = (LINKS'(1) << x) | (LINKS'(1) << y) | (LINKS'(1) << z);
+    bench.plan[b] = (LINKS'(1) << y) | (LINKS'(1) << z);
+    bench.plan[c] = LINKS'(1) << z;
+    bench.plan_ready = 1;
+    while (bench.plan_ready)
+      @(posedge clk);
+    cycles(CELL_BEATS - 1);
+    if (bench.model.third_iteration_frames == before_plan)
+      bench.fail("no match made in the third iteration");
+    else begin
+      text = $sformatf("frame %0d (cycle %0d): input %0d requests outputs %0d %0d %0d", bench.model.frames,
+                       bench.model.cycle, a, x, y, z);
+      text = {text, $sformatf(", input %0d outputs %0d %0d, input %0d output %0d", b, y, z, c, z)};
+      $display("bench: idle_single: third-iteration match in %s", text);
+    end
+    foreach (bench.plan[i])
+      bench.plan[i] = '0;
+    cycles(2 * CELL_BEATS);
   endtask
 
   // run selection and the summary
