@@ -35,8 +35,8 @@ all:
 	$(MAKE) --no-print-directory grade-changes
 
 # the checks of every landing
-check: lock bench-check sim-clock-gates-four-state sim-clock-gates-bad flow-check gate-check-bad early-check floorplan-check \
-  floorplan-check-bad eco-patch eco-patch-bad
+check: lock bench-check idle-single-case idle-single-sweep idle-single-bad sim-clock-gates-four-state sim-clock-gates-bad \
+  flow-check gate-check-bad early-check floorplan-check floorplan-check-bad eco-patch eco-patch-bad
 
 lock:
 	$(SIGNOFF) lock
@@ -73,6 +73,46 @@ floorplan-check: $(BUILD)/tile/floorplan.odb $(BUILD)/tile/dplace.odb $(BUILD)/c
 floorplan-check-bad: $(BUILD)/tile/floorplan.odb
 	sed -f tests/cases/floorplan_bad_pin.sed $(BUILD)/tile/floorplan.def > $(BUILD)/tile/floorplan_bad.def
 	! $(PYTHON) scripts/check_floorplan.py --level tile --stage floorplan --def $(BUILD)/tile/floorplan_bad.def --settings flow/tile/gplace.tcl
+
+# idle_single on the patched RTL: the start that once made no third-iteration frame (the third random
+# start at 1.000 ns), then a sweep of starts at both periods, then a bench copy whose random rounds
+# request nothing and whose planned frame leaves out its third input, which must fail on coverage
+IDLE_DIR := $(BUILD)/idle_single
+IDLE_THREADS ?= 4
+IDLE_RTL := $(addprefix $(ECO_SOURCES)/,rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+IDLE_BAD_SED := tests/cases/idle_single_two_iterations.sed
+IDLE_STARTS := $(shell seq 1 30)
+
+$(IDLE_DIR)/stamps/bad.sum: FORCE
+	@$(STAGE_HASH) $@ $(IDLE_BAD_SED)
+
+$(IDLE_DIR)/good/xbar_tb.sv: $(ECO_SOURCES)/stamp
+	@mkdir -p $(@D)
+	cp $(ECO_SOURCES)/tb/xbar_tb.sv $@
+
+$(IDLE_DIR)/bad/xbar_tb.sv: $(ECO_SOURCES)/stamp $(IDLE_DIR)/stamps/bad.sum
+	@mkdir -p $(@D)
+	sed -f $(IDLE_BAD_SED) $(ECO_SOURCES)/tb/xbar_tb.sv > $@
+	@test $$(diff $(ECO_SOURCES)/tb/xbar_tb.sv $@ | grep -c '^>') -eq 2 || { echo "$(IDLE_BAD_SED) did not apply"; rm -f $@; exit 1; }
+
+$(IDLE_DIR)/%/xbar_tb: $(IDLE_DIR)/%/xbar_tb.sv
+	verilator --binary --timing -j $(IDLE_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module xbar_tb \
+	  --Mdir $(@D)/obj -o ../xbar_tb $(SIM_CELLS) $(IDLE_RTL) $(ECO_SOURCES)/model/xbar_model.sv \
+	  $(ECO_SOURCES)/tb/xbar_bench.sv $< > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+idle-single-case: $(IDLE_DIR)/good/xbar_tb
+	$(PYTHON) scripts/idle_single_sweep.py --bench $< --periods 1 --starts 3 --jobs 1
+
+idle-single-sweep: $(IDLE_DIR)/good/xbar_tb
+	$(PYTHON) scripts/idle_single_sweep.py --bench $< --periods 1.111 1 --starts $(IDLE_STARTS) --jobs $(IDLE_THREADS) \
+	  --summary $(IDLE_DIR)/sweep.txt
+
+idle-single-bad: $(IDLE_DIR)/bad/xbar_tb
+	! $(PYTHON) scripts/idle_single_sweep.py --bench $< --periods 1.111 1 --starts 1 2 3 --jobs $(IDLE_THREADS) \
+	  > $(IDLE_DIR)/bad.txt
+	@cat $(IDLE_DIR)/bad.txt
+	@test $$(grep -c '^FAIL.*no match made in the third iteration' $(IDLE_DIR)/bad.txt) -eq 6
+.PHONY: idle-single-case idle-single-sweep idle-single-bad
 
 # The 1 GHz speed grade: the patched RTL of release 1.1 built again at 1.000 ns, both levels in a folder
 # of their own, with the grade's constraints. The top is made by a second make, as for the release.
