@@ -170,7 +170,8 @@ few picoseconds at FF, so setup and hold are checked and repaired on every touch
 
 Release 1.2 adds a 1 GHz speed grade, the design of release 1.1 implemented again with ``clk`` at
 1.000 ns. It was reviewed in the same way against the plan's section on the grade, with the budgets
-recomputed at 1.000 ns from the released figures, and gave rows 19 to 21. No serious fault was found.
+recomputed at 1.000 ns from the released figures, and gave rows 19 to 21. No serious fault was found. Row 22 is a
+weakness of the testbench that the grade's gate simulation exposed, fixed in release 1.2.1.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +208,18 @@ recomputed at 1.000 ns from the released figures, and gave rows 19 to 21. No ser
      - The grade keeps 34,000 and budgets its repair and hold buffers against the outline, about 2,800
        cells above release 1.1.
      - the sign-off's cell count and the own utilization figure
+
+   * - 22
+     - From the gate simulation's third random start at 1.000 ns, the dense phase of ``idle_single``
+       drew no frame that needs a third-iteration match, so the run failed its own coverage condition
+       after every output check had passed, on the RTL as on both netlists of the grade's tile. The run
+       only hoped to reach the third iteration, and the new period moved its draws.
+     - minor (testbench)
+     - The dense phase ends with one frame planned against the grant and accept pointers, which needs
+       the third iteration whatever they hold, and the run fails with its coverage message if that frame
+       makes no third-iteration match.
+     - ``idle_single`` from that start and from starts 1 to 30 at both periods on the patched RTL, and a
+       testbench copy without the planned frame's third input, which must fail with the coverage message
 
 Cases that held in the review of release 1.2: SLVT on the matcher's accept cone gains about 137 ps
 against a miss of 37 ps and also covers the next two flat paths, SLVT stays under 8% of the block even

@@ -917,6 +917,52 @@ The gates are clock gates. One beat of depth adds 192 flip-flops and 24 gates to
 two launch sets are equal and both are counted. The block holds 8 times 19,307 plus 29,415, that is
 183,871 placed instances, against about 241,000 in the Pakokku-XBAR requirements.
 
+Testbench
+---------
+
+The testbench drives the core's ports from a bench class that holds the reference model. The model
+computes each frame's matching from the sampled requests, the enables and the outputs' space, and the
+bench checks every grant, every delivered beat and every register read against it. The testbench has
+twelve runs, chosen by ``+test=``, and each run ends with coverage conditions that fail it when its
+stimulus missed the case that it exists for.
+
+``idle_single`` covers the matcher's gated stages coming out of idle. It sends eight single cells, each
+after 30 to 60 idle cycles, then twelve bursts of ten random cells in frames that alternate with empty
+frames, then a dense phase. The run fails unless some frame after an empty frame made a first-iteration
+accept and some frame made a match in the third iteration.
+
+The dense phase is three rounds in which 16 random inputs each queue six cells to random outputs, 8 to
+24 cycles apart. Random rounds reach the third iteration only when the pointers leave enough contention.
+From the gate simulation's third random start at 1.000 ns they reach none, so the phase ends with one
+frame planned for the third iteration. Once the granted cells have left and every output has space, no
+frame requests, so the grant and accept pointers hold the values that the model shows. The bench then
+picks consecutive inputs a, b and c and outputs x, y and z, and a requests {x, y, z}, b requests {y, z}
+and c requests {z}, with the pointers placing them as follows:
+
+=========  =================================================  ==============================
+Iteration  Grants                                             Accepts
+=========  =================================================  ==============================
+1          x, y and z grant a (a comes before b from the      a accepts x (x comes first
+           grant pointers of y and z, b before c from z's)    from a's accept pointer)
+2          y and z grant b                                    b accepts y (y comes before z
+                                                              from b's accept pointer)
+3          z grants c                                         c accepts z
+=========  =================================================  ==============================
+
+Such a frame exists for every pointer state. With x at a's accept pointer, any two other outputs whose
+grant pointers are neither b nor c serve as y and z, the one nearer b's accept pointer as y. The start
+inputs k and k + 2 rule out disjoint pairs of pointer values. If k leaves fewer than two such outputs,
+at least 22 of the 24 grant pointers lie in its pair and so outside the pair of k + 2, which then leaves
+at least 21. The bench searches every start input and output, from random first ones, and the run fails
+if none fits.
+
+The bound is this one frame. The run fails with its coverage message, "no match made in the third
+iteration", when the planned frame makes no third-iteration match, and it still fails at its end when no
+frame made one. It prints the planned frame with its requests. ``make check`` runs ``idle_single`` on the
+patched RTL from the third random start at 1.000 ns and from starts 1 to 30 at 1.111 ns and 1.000 ns, and
+a copy of the testbench whose random rounds queue no cells and whose planned frame leaves out c's request
+must fail with the coverage message in all six of its runs.
+
 Release 1.1
 -----------
 
