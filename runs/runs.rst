@@ -48,6 +48,14 @@ clean build, 1 GHz          4eb1512  tile   GDS, SIGNOFF OPEN    +59.3     0    
 clean build, 1 GHz          4eb1512  top    GDS, SIGNOFF OPEN    +42.9     0       +4.1       0         0      3,726           `Release 1.2`_
 release, 1 GHz              4eb1512  tile   GDS, release FAIL    +59.3     0       +4.5       0         0      3,932           `Release 1.2`_
 release, 1 GHz              4eb1512  top    GDS, release FAIL    +42.9     0       +4.1       0         0      3,726           `Release 1.2`_
+clean build, recorded       01b29ec  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Release 1.2.1`_
+clean build, recorded       01b29ec  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.2.1`_
+clean build, ECO            01b29ec  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,695           `Release 1.2.1`_
+clean build, 1 GHz          01b29ec  tile   GDS, SIGNOFF PASS    +59.3     0       +4.5       0         0      3,932           `Release 1.2.1`_
+clean build, 1 GHz          01b29ec  top    GDS, SIGNOFF PASS    +42.9     0       +4.1       0         0      3,726           `Release 1.2.1`_
+release, ECO                01b29ec  top    GDS, release PASS    +83.7     0       +3.9       0         0      3,695           `Release 1.2.1`_
+release, 1 GHz              01b29ec  tile   GDS, release PASS    +59.3     0       +4.5       0         0      3,932           `Release 1.2.1`_
+release, 1 GHz              01b29ec  top    GDS, release PASS    +42.9     0       +4.1       0         0      3,726           `Release 1.2.1`_
 ==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
 
 Runs of the testbench alone, which changed no layout, are recorded in `Testbench gaps closed`_.
@@ -61,3 +69,4 @@ Runs of the testbench alone, which changed no layout, are recorded in `Testbench
 .. _Release 1.1 ECO: eco.rst
 .. _1 GHz grade: grade-1ghz.rst
 .. _Release 1.2: release-1.2.rst
+.. _Release 1.2.1: release-1.2.1.rst

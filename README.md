@@ -27,20 +27,22 @@ in `doc/design_review.rst`. `runs/` holds the table of layout runs and their rec
 
 ## Status
 
-Release 1.2 is commit `4eb1512`. `make signoff` from an empty `build/` at that commit built release 1.0,
-the ECO of release 1.1 and both levels of the 1 GHz grade, and gave SIGNOFF PASS for the tile, the release
-1.0 top, the ECO's top and the grade's top. The grade's tile gave SIGNOFF OPEN: every check passed but the
-gate simulation, whose one miss stands in `signoff/pending`, so the grade's tile, and with it the grade,
-is not signed off. The testbench's `idle_single` run, started from the gate simulation's third random
-state at 1.000 ns, draws no frame that needs a third-iteration match and fails its own coverage
-condition, on the RTL as on the netlists. The grade changes no testbench, so the miss stays listed until
-a testbench change makes that run reach the third iteration from every start. Every own check passed on
-the three tops, the grade's top views agree with its flat timing, and the grade's and the ECO's routed
-top netlists were proved equal to the patched RTL. `signoff run --release` passed for the grade's top
-and failed for the grade's tile on its open item (run records, Release 1.2).
+Release 1.2.1 is commit `01b29ec`, and every level of it is signed off. `make signoff` from an empty
+`build/` at that commit built release 1.0, the ECO of release 1.1 and both levels of the 1 GHz grade,
+and gave SIGNOFF PASS for all five configurations: the tile, the release 1.0 top, the ECO's top, and the
+grade's tile and top. Every own check passed on the three tops, and the grade's and the ECO's routed top
+netlists were proved equal to the patched RTL. `signoff run --release` passed for the ECO's top and for
+both levels of the grade (run records, Release 1.2.1). The commits after `01b29ec` change only documents
+and records.
+
+Release 1.2.1 changes only the testbench's `idle_single` run. Release 1.2 (`4eb1512`) left the grade's
+tile SIGNOFF OPEN because that run, from the gate simulation's third random start at 1.000 ns, drew no
+frame that needs a third-iteration match and failed its own coverage condition. The run now ends its
+dense phase with one frame planned against the arbiters' pointers, which needs the third iteration from
+every start. The layouts and every recorded sign-off figure are release 1.2's.
 
 Release 1.1 is commit `f380f8e` and stays signed off: its figures and those of release 1.0 came out
-equal in the release 1.2 build. Release 1.1 resets the enables to 0 and reads `ID` as `0x5842_0118`, by
+equal in the release 1.2 and 1.2.1 builds. Release 1.1 resets the enables to 0 and reads `ID` as `0x5842_0118`, by
 a patch of two RTL constants and a testbench patch in `eco/` that make applies to copies, and on the
 routed top of release 1.0 (commit `57e2786`) 48 AND2 gates, one OR2 and one buffer are added on fillers
 beside their registers. The hand-off views of the ECO's top are in `build/eco/handoff/`.
@@ -52,9 +54,10 @@ met the matcher's accept cone, and the tile's budgets for the clock gate enables
 states their differences from release 1.1's. The top's ports, pins, pin order and outline equal release
 1.0's (the sign-off's frozen check).
 
-Still open are the tile's gate simulation miss of the grade and the testbench's listed misses: four mutant
-survivors at the top and two in the tile that no port shows, five of them caught by the own clock gate
-check (run records, Release 1.0, Open weaknesses, and Release 1.1).
+Still open are the testbench's listed misses: four mutant survivors at the top and two in the tile that
+no port shows, five of them caught by the own clock gate check (run records, Release 1.0, Open
+weaknesses, and Release 1.1). The power figures leave out glitch power, and the sign-off's DRC runs on a
+sample of windows.
 
 The requirements' estimate of about 241,000 instances assumed 28,000 a tile. At the largest buffer
 depth (28 beats) a tile has 19,307 placed cells and the top 29,415, so the block has 183,871. The
@@ -63,11 +66,11 @@ In the 1 GHz grade the tile has 19,637 placed cells and the top 29,933, 187,029 
 
 ## Targets and results
 
-Figures are from the clean build of release 1.2 at commit `4eb1512`: the whole sign-off runs (`make
+Figures are from the clean build of release 1.2.1 at commit `01b29ec`: the whole sign-off runs (`make
 signoff`, which runs `signoff run signoff/NAME.toml --record`), the project's own checks of the same
-build, and the testbench's runs within the sign-off. The tile, the release 1.0 top and the release 1.1
-top gave the same figures as the clean builds of release 1.0 at `57e2786` and release 1.1 at `f380f8e`.
-The 1 GHz columns are the grade's, at 1.000 ns, whose tile is not signed off (see Status).
+build, and the testbench's runs within the sign-off. Every figure equals the clean build of release 1.2
+at `4eb1512`, and those of the tile, the release 1.0 top and the release 1.1 top equal the clean builds
+of release 1.0 at `57e2786` and release 1.1 at `f380f8e`. The 1 GHz columns are the grade's, at 1.000 ns.
 
 | Target | Limit | Tile | Top, release 1.0 | Top, release 1.1 | Tile, 1 GHz | Top, 1 GHz | Source |
 |---|---|---|---|---|---|---|---|
