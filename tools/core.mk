@@ -7,6 +7,8 @@ BUILD ?= build
 GRADE ?=
 SOURCE_ROOT ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+# A base with spare cells runs the spare stage after global placement, in a build folder of its own.
+SPARE_STAGE ?=
 # the core clock's period in picoseconds, for the scripts that do not read the constraints
 CLOCK_PS ?= 1111
 
@@ -46,7 +48,7 @@ $(TILE_PLACEHOLDER_DIR)/xbar_tile.lef: flow/core/tile_placeholder.tcl $(TILE_FLO
 $(TILE_PLACEHOLDER_DIR)/xbar_tile_ss.lib: $(TILE_PLACEHOLDER_DIR)/xbar_tile.lef
 
 # The broadcast repeaters are placed by hand between the scan swap and global placement.
-STAGES.core := floorplan pdn scan repeaters gplace dplace
+STAGES.core := floorplan pdn scan repeaters gplace $(SPARE_STAGE) dplace
 SCAN_STITCH.core := flow/core/scan_stitch.tcl
 
 # every step of the top reads the tile's views

@@ -52,7 +52,7 @@ SDC_FUNC.tile := constraints/xbar_tile$(GRADE_SUFFIX).func.sdc
 SDC_SHIFT.tile := constraints/xbar_tile$(GRADE_SUFFIX).shift.sdc
 SDC_FUNC.core := constraints/xbar_core$(GRADE_SUFFIX).func.sdc
 SDC_SHIFT.core := constraints/xbar_core.shift.sdc
-STAGES.tile ?= floorplan pdn scan gplace dplace cts groute droute eco final
+STAGES.tile ?= floorplan pdn scan gplace $(SPARE_STAGE) dplace cts groute droute eco final
 STAGES.core ?= floorplan pdn scan gplace dplace
 
 # Stages from the clock tree on are timed at the slow, fast and typical corners from the layout's own
