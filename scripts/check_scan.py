@@ -37,6 +37,11 @@ class Level:
         self.loads = {}
         self.aliases = {}
         self.flops = []
+        self.spares = []
+        tie_low = set()
+        for instance in module.instances:
+            if instance.cell.startswith("TIELO"):
+                tie_low.update(instance.pins.get("L", []))
         for instance in module.instances:
             block = modules.get(instance.cell)
             for pin, bits in instance.pins.items():
@@ -50,6 +55,13 @@ class Level:
                         self.loads.setdefault(net, []).append((instance, pin, pin))
             if cell_kind(instance.cell) == "flop":
                 self.flops.append(instance)
+        # a spare flip-flop keeps every input on a tie-low cell and belongs to no chain
+        for instance in list(self.flops):
+            inputs = [net for pin, bits in instance.pins.items() if pin not in CELL_OUTPUTS for net in bits]
+            if instance.name.lstrip("\\").startswith("spare_") and inputs and \
+                    all(net in tie_low or net == "1'b0" for net in inputs):
+                self.flops.remove(instance)
+                self.spares.append(instance)
         for left, right in module.assigns:
             self.aliases.setdefault(right, []).append(left)
         self.outputs = set()
@@ -144,6 +156,15 @@ def count_flops(levels, module_name):
         if instance.cell in levels:
             total += count_flops(levels, instance.cell)
     return total
+
+
+def spare_names(levels, module_name, prefix=""):
+    level = levels[module_name]
+    names = [prefix + instance.name.lstrip("\\") for instance in level.spares]
+    for instance in level.module.instances:
+        if instance.cell in levels:
+            names += spare_names(levels, instance.cell, prefix + instance.name.lstrip("\\") + "/")
+    return names
 
 
 def read_report(path):
@@ -344,10 +365,13 @@ def command_trace(args):
         "traced": sorted(chains),
         "on_chains": on_chains,
         "problems": problems + report_problems,
+        "spares": spare_names(levels, args.top),
     }
     with open(args.summary, "w") as handle:
         json.dump(summary, handle)
     print(f"scan: {len(chains)} of {width} chains traced, {on_chains} of {total} scan flip-flops on them")
+    if summary["spares"]:
+        print(f"scan: {len(summary['spares'])} spare flip-flops with every input tied low, on no chain")
     for problem in summary["problems"][:12]:
         print(f"scan: {problem}")
     return 0
@@ -429,8 +453,15 @@ def command_judge(args):
         more = f" (and {len(problems) - 3} more)" if len(problems) > 3 else ""
         print(f"SCAN FAIL {args.label}: " + "; ".join(problems[:3]) + more)
         return 1
+    spares = summary.get("spares", [])
+    spare_note = ""
+    if spares:
+        spare_list = args.summary.rsplit(".", 1)[0] + "_spares.txt"
+        with open(spare_list, "w") as handle:
+            handle.write("".join(f"{name} spare, clock, data and scan inputs tied low\n" for name in spares))
+        spare_note = f"; {len(spares)} spare flip-flops off the chains, listed in {spare_list}"
     print(f"SCAN PASS {args.label}: {len(shifted)} chains shifted, {min(shifted)} to {max(shifted)} flip-flops, "
-          f"{summary['on_chains']} of {summary['flops']} scan flip-flops")
+          f"{summary['on_chains']} of {summary['flops']} scan flip-flops{spare_note}")
     return 0
 
 

@@ -72,7 +72,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr total [llength $registers]
 }
 
-set scan_cells [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+# spare flip-flops have every input tied low and join no chain
+set scan_cells 0
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+  } else {
+    incr scan_cells
+  }
+}
 if {$total != $scan_cells} {
   error "scan report: $total of $scan_cells scan flip-flops lie on the chains"
 }
@@ -82,5 +94,10 @@ puts $summary "Registers on the chains: $total. Each register drives the next sc
 puts $summary "output QN. The inversions count the registers and the inverters between them from scan_in, so a"
 puts $summary "bit shifted in is held inverted in a register whose count in scan_chain_order.txt is odd, and"
 puts $summary "leaves at scan_out inverted where the chain's count is odd."
+if {[llength $spare_flops]} {
+  puts $summary ""
+  puts $summary "Spare flip-flops, off the chains with clock, data and scan inputs tied low: [llength $spare_flops]."
+  puts $summary [join [lsort -dictionary $spare_flops] \n]
+}
 close $summary
 close $detail
