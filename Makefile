@@ -17,6 +17,7 @@ include tools/checks.mk
 include tools/drop.mk
 include tools/reports.mk
 include tools/eco.mk
+include tools/metal.mk
 
 # the top's views against flat timing and its LEF against the layout, with the other own checks
 CHECK_TARGETS += compare-views check-lef-core
@@ -33,6 +34,7 @@ all:
 	$(MAKE) --no-print-directory handoff-eco
 	$(MAKE) --no-print-directory grade
 	$(MAKE) --no-print-directory grade-changes
+	$(MAKE) --no-print-directory spares
 
 # the checks of every landing
 check: lock bench-check idle-single-case idle-single-sweep idle-single-bad sim-clock-gates-four-state sim-clock-gates-bad \
@@ -148,6 +150,55 @@ checks-grade: eco-sources
 equivalence-grade: eco-sources
 	$(GRADE_MAKE) equivalence-core
 .PHONY: grade grade-tile grade-core grade-changes checks-grade equivalence-grade
+
+# Release 1.3: release 1.0's RTL and scripts with the spare stage, both levels in a folder of their own,
+# then release 1.1's change made on that base from spares alone. The top is made by a second make, as
+# for the release.
+SPARES_BUILD := $(BUILD)/spares
+SPARES_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) SPARE_STAGE=spares
+
+spares: spares-tile
+	$(MAKE) --no-print-directory spares-core
+	$(MAKE) --no-print-directory metal
+
+spares-tile:
+	$(SPARES_MAKE) handoff-tile route-tile place-tile
+
+spares-core:
+	$(SPARES_MAKE) handoff-core route-core place-core
+
+metal: eco-sources
+	$(SPARES_MAKE) eco-patch handoff-metal route-metal spares-pictures
+	$(MAKE) --no-print-directory spares-reach
+.PHONY: spares spares-tile spares-core metal
+
+# Every register's distance to its nearest whole spare cluster at both levels of the base, against
+# 10 um, and at the top the spares within the slew reach of the drivers of release 1.1's change, with
+# a quarter of each class that it uses left over. The routed metal top is measured again after the
+# change.
+SPARE_REACH = $(PYTHON) scripts/spare_reach.py $(addprefix --lef ,$(CELL_LEFS)) --limit-um 10
+SPARE_NEEDS = --patch $(SPARES_BUILD)/eco/patch/patch.json $(addprefix --liberty ,$(LIBS.ss)) \
+  --max-transition-ps 320 --input-slew-ps 320 --wire-cap-ff-per-um 0.173 --need and2=64 or2=2 buf=6
+
+spares-reach-tile: $(SPARES_BUILD)/tile/spares.odb
+	$(SPARE_REACH) --def $(SPARES_BUILD)/tile/spares.def --out $(SPARES_BUILD)/tile/reports/spare_reach.txt
+
+spares-reach: spares-reach-tile
+	$(SPARE_REACH) --def $(SPARES_BUILD)/core/spares.def $(SPARE_NEEDS) --out $(SPARES_BUILD)/core/reports/spare_reach.txt
+	$(SPARE_REACH) --def $(SPARES_BUILD)/metal/final.def $(SPARE_NEEDS) --out $(SPARES_BUILD)/metal/reports/spare_reach.txt
+
+# the reach check must fail on the tile with one cluster in its middle removed
+SPARES_BAD_SED := tests/cases/spares_cluster_removed.sed
+
+spares-reach-bad: $(SPARES_BUILD)/tile/spares.odb
+	sed -f $(SPARES_BAD_SED) $(SPARES_BUILD)/tile/spares.def > $(SPARES_BUILD)/tile/spares_bad.def
+	@! cmp -s $(SPARES_BUILD)/tile/spares.def $(SPARES_BUILD)/tile/spares_bad.def
+	! $(SPARE_REACH) --def $(SPARES_BUILD)/tile/spares_bad.def --out $(SPARES_BUILD)/tile/reports/spare_reach_bad.txt
+	@grep -q '^SPARES FAIL .*no whole cluster within 10.0 um' $(SPARES_BUILD)/tile/reports/spare_reach_bad.txt
+
+$(SPARES_BUILD)/tile/spares.odb:
+	$(SPARES_MAKE) $@
+.PHONY: spares-reach-tile spares-reach spares-reach-bad
 
 # every level from a clean checkout to GDS, the tile before the top and the top before its ECO, then
 # the own checks on both tops and the equivalence of the ECO's netlist with the patched RTL, then the
