@@ -38,7 +38,8 @@ all:
 
 # the checks of every landing
 check: lock bench-check idle-single-case idle-single-sweep idle-single-bad sim-clock-gates-four-state sim-clock-gates-bad \
-  flow-check gate-check-bad early-check floorplan-check floorplan-check-bad eco-patch eco-patch-bad
+  flow-check gate-check-bad early-check floorplan-check floorplan-check-bad eco-patch eco-patch-bad \
+  spares-reach-tile spares-reach-bad
 
 lock:
 	$(SIGNOFF) lock
@@ -169,8 +170,18 @@ spares-core:
 
 metal: eco-sources
 	$(SPARES_MAKE) eco-patch handoff-metal route-metal spares-pictures
-	$(MAKE) --no-print-directory spares-reach
-.PHONY: spares spares-tile spares-core metal
+	$(MAKE) --no-print-directory spares-reach metal-map-bad
+
+# the mapping must fail when the drivers reach no spare: a wire capacitance that leaves about 1 um
+metal-map-bad:
+	@mkdir -p $(SPARES_BUILD)/metal/map/bad
+	@$(PYTHON) scripts/spare_map.py --patch $(SPARES_BUILD)/eco/patch/patch.json --def $(SPARES_BUILD)/core/final.def \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(LIBS.ss)) --wire-cap-ff-per-um 17 \
+	  --json $(SPARES_BUILD)/metal/map/bad/map.json --tcl $(SPARES_BUILD)/metal/map/bad/patch.tcl \
+	  --report $(SPARES_BUILD)/metal/map/bad/report.txt > $(SPARES_BUILD)/metal/map/bad/verdict.txt || true
+	@cat $(SPARES_BUILD)/metal/map/bad/verdict.txt
+	@grep -q '^SPARE MAP FAIL: no free and2, or nand2 with inv, within the reach' $(SPARES_BUILD)/metal/map/bad/verdict.txt
+.PHONY: spares spares-tile spares-core metal metal-map-bad
 
 # Every register's distance to its nearest whole spare cluster at both levels of the base, against
 # 10 um, and at the top the spares within the slew reach of the drivers of release 1.1's change, with
@@ -200,9 +211,25 @@ $(SPARES_BUILD)/tile/spares.odb:
 	$(SPARES_MAKE) $@
 .PHONY: spares-reach-tile spares-reach spares-reach-bad
 
+# The own checks on the metal top with the tiles that carry spares, from the patched bench, and the
+# equivalence of its routed netlist with the patched RTL
+METAL_CHECK_SETTINGS = CHECKS_DIR=$(SPARES_BUILD)/metal/checks FINAL_NETLIST.core=$(SPARES_BUILD)/metal/final.v \
+  FINAL_SPEF.core=$(SPARES_BUILD)/metal/final.spef FINAL_DEF.core=$(SPARES_BUILD)/metal/final.def \
+  SIM_RTL='$(addprefix $(ECO_SOURCES)/,$(SIM_RTL))' SIM_BENCH='$(addprefix $(ECO_SOURCES)/,$(SIM_BENCH))' \
+  XSTATE_FILES.netlists='$$(CELL_MODELS) rtl/xbar_pkg.sv $(SPARES_BUILD)/eco/synth.v $(SPARES_BUILD)/tile/synth.v $(addprefix $(ECO_SOURCES)/,$(SIM_BENCH))' \
+  IR_DIR.tile=$(BUILD)/signoff/xbar_tile_spares/ir IR_DIR.core=$(BUILD)/signoff/xbar_core_metal/ir \
+  DROP_LAYOUT.core=$(SPARES_BUILD)/metal/final.odb DROP_LABEL=check-drop-metal CHECK_TARGETS='$(ECO_CHECK_TARGETS)'
+
+checks-metal: eco-sources
+	$(SPARES_MAKE) checks $(METAL_CHECK_SETTINGS)
+
+equivalence-metal: eco-sources
+	$(SPARES_MAKE) metal-equivalence
+.PHONY: checks-metal equivalence-metal
+
 # every level from a clean checkout to GDS, the tile before the top and the top before its ECO, then
 # the own checks on both tops and the equivalence of the ECO's netlist with the patched RTL, then the
-# same for the 1 GHz grade
+# same for the 1 GHz grade and for the metal top on the base with spares
 signoff: all
 	@status=0; \
 	$(SIGNOFF) run signoff/xbar_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -215,6 +242,11 @@ signoff: all
 	$(SIGNOFF) run signoff/xbar_core_1ghz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks-grade || status=1; \
 	$(MAKE) --no-print-directory equivalence-grade || status=1; \
+	$(SIGNOFF) run signoff/xbar_tile_spares.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/xbar_core_spares.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/xbar_core_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-metal || status=1; \
+	$(MAKE) --no-print-directory equivalence-metal || status=1; \
 	exit $$status
 
 # small copies of the layout pictures for the run records (ImageMagick), and the drop maps that

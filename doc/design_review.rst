@@ -227,3 +227,79 @@ with the whole matcher swapped, idle power stays near 6% of full load and 25% lo
 SLVT limit of 25%, the drop at 1.25 times full load goes to about 0.65%, the reset lengths and crossings,
 which are specified in nanoseconds and edges, hold at the new period, and the cycle counts at the ports
 are unchanged.
+
+Release 1.3 builds the 900 MHz core again on a base with spare cells and makes release 1.1's change on it
+in the metal and via layers alone. It was reviewed in the same way against the plan's section on that
+release, by one reviewer who worked its cases through the released floorplan, the record of release 1.1's
+ECO, the kit's Liberty at SS and the sign-off's rules, and gave rows 23 to 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 9 30 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - A grid of 15 um in the band and about 19 um in the tile left a register about one cluster (4
+       spares that can make an AND) within the 10 um reach at ``clk``. The rule of twice a 48-gate
+       change within reach failed by a factor of 24 in clusters, and 43% of the tile had no cluster
+       within 10 um.
+     - serious
+     - The rule at ``clk`` is one whole cluster within 10 um of wire of every register at both levels,
+       on a checkerboard of 7.5 um. A change of release 1.1's size is promised only at ``apb_clk``.
+     - ``make spares-reach`` with the reach of every register per level (worst 9.366 um in the tile and
+       9.696 um in the top), and ``make spares-reach-bad``, which must fail on the tile without one
+       cluster
+   * - 24
+     - At ``apb_clk`` the reach is set by slew, not by the 10 ns cycle, because no driver can be resized
+       in metal. An INVxp33 driver reaches the 320 ps limit at about 40 um of wire, so spares anywhere in
+       the band (up to about 160 um away) fail the electrical check, and within 40 um the 15 um grid held
+       about 32 spares that can make an AND against 48 needed.
+     - serious
+     - The reach is computed per old data net's driver from the base netlist (102.2 um for the base's
+       INVx1 drivers), and the spares within it are counted with a quarter of each class left. The
+       register block gets a denser grid where the regular one falls short, which the 7.5 um grid does
+       not.
+     - the counts of spares within reach in the specification (section Spare cells and metal-only
+       changes), and the metal top's slew, capacitance and timing checks in its sign-off
+   * - 25
+     - A goal of every slack figure within 1 ps of the base fails on the worst path in shift, an APB port
+       path at +4,767 ps, which release 1.1 moved by 0.7 ps with 102 um of wire. The metal change adds
+       about 3,000 um of detours in the same block.
+     - serious
+     - The 1 ps goal holds for figures whose worst path touches no changed net. Where the change
+       lengthens the worst path, the goal is the base path's slack less the computed detour delay, and
+       every limit holds.
+     - the metal top's goals, and its reports of the touched paths at every mode and corner
+   * - 26
+     - The goals refer to the base's figures, but the base top had no sign-off configuration, so the run
+       table would hold nothing to derive them from.
+     - minor
+     - The base top is signed off as ``xbar_core_spares`` with the top's limits.
+     - the sign-off of ``xbar_core_spares`` and its recorded row
+   * - 27
+     - The band grid's west column (x about 8 to 13 um) falls inside the ``west_registers`` placement
+       region, which keeps other cells out, so 5 of 40 clusters could not sit on their grid points.
+     - minor
+     - A cluster whose place lies inside a placement region joins that region (11 in
+       ``west_registers``, 8 in each launch region at the top).
+     - the placed spare count per region in the spare stage's log and report
+   * - 28
+     - The counts left out the tie-low cell of every cluster, 184 cells at the first pitch.
+     - minor
+     - The tie cells are in the mix and in every count, 13 cells a cluster.
+     - the spare counts by type per level in the specification, and the spare cells that the reach
+       check counts per level
+
+Cases that held in the review of release 1.3: the mix covers release 1.1's change by count, and the cell
+ceilings hold. One BUFx4 on the 48 new loads gives about 190 ps of slew against 320 ps. Tied spare
+flip-flops pass the sign-off's clock and constraint checks, are not compared by its equivalence checks,
+and stay out of the gate simulation. Open spare outputs stay far below the count of pins allowed without
+activity. The frozen check of the base layers compares masters and places with the fill and holds when
+spares are used in place, and that of the clock tree holds while no spare flip-flop is used. The
+derivation on the base finds the same 49 registers, and the scan stitching runs before the spare stage.
+The review's estimate of spare leakage, about 75 nW a cluster, is half of the kit's Liberty figure of
+149 nW, which still leaves the idle ratio at about 4.6%.

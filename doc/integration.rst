@@ -2,8 +2,10 @@ Pakokku-XBAR integration notes
 ==============================
 
 Pakokku-XBAR is delivered as one hard block, ``xbar_core``, with its GDS, LEF, Liberty, netlist, SPEF and
-SDC, in two speed grades with ``clk`` at 900 MHz and at 1 GHz. The chip places four of them, one per
-fabric plane, each between the ingress blocks of its plane to the west and the egress blocks to the east.
+SDC, in two speed grades with ``clk`` at 900 MHz and at 1 GHz. Release 1.3 delivers the 900 MHz block
+again on a base with spare cells, for fixes in the metal layers alone. The chip places four of them, one
+per fabric plane, each between the ingress blocks of its plane to the west and the egress blocks to the
+east.
 The ports and registers are specified in the interface specification. This document states what the
 blocks around the core must do, how its clocks, resets, supplies and scan chains are connected, and what
 its hand-off views hold.
@@ -119,7 +121,9 @@ resets both to every link enabled, so an APB reset there enables links that soft
 A driver tells the releases apart by bits [15:8] of ``ID``, which read 0 in release 1.0 and 1 in release
 1.1 (``0x5842_0018`` and ``0x5842_0118``). The 1 GHz grade of release 1.2 is release 1.1's design and
 reads ``0x5842_0118`` as well, so software needs no change for it. The chip tells the grades apart by
-their hand-off views, whose file names carry the grade (see `Views of the 1 GHz grade`_).
+their hand-off views, whose file names carry the grade (see `Views of the 1 GHz grade`_). Release 1.3's
+block carries release 1.1's change, made in metal on a base with spare cells, and reads ``0x5842_0118``
+too.
 
 Both reset pins may change at any time, since each reaches only the first stage of its synchronizer. The
 block's constraints bound the path from ``rst_n`` to that stage to one ``clk`` period and the path from
@@ -349,6 +353,55 @@ block on every ``scan_in`` and ``scan_out`` port. A path between the two clocks 
 deterministically, so a pattern generator must treat the crossings' first synchronizer stages as
 unknown when both clocks pulse in one capture.
 
+Spare cells
+-----------
+
+Release 1.3's tile and top carry spare cells, so that a later functional fix can be made in the metal and
+via layers alone and keep the base layers of the masks. The spares are grouped in clusters of 13 LVT
+cells, each cluster two rows tall and 3.024 um wide:
+
+==========  ==========  ===========  ============
+Spare       Per         Each tile,   Top, 99
+            cluster     72 clusters  clusters
+==========  ==========  ===========  ============
+NAND2x1     2           144          198
+NOR2x1      2           144          198
+INVx1       2           144          198
+AND2x2      2           144          198
+OR2x2       1           72           99
+AOI22x1     1           72           99
+BUFx4       1           72           99
+SDFHx1      1           72           99
+TIELOx1     1           72           99
+all         13          936          1,287
+==========  ==========  ===========  ============
+
+The tile's 72 clusters lie on a checkerboard of 7.49 by 7.02 um over its core, and the top's 99 on one of
+7.50 by 7.48 um over the band (y = 257.88 to 332.64 um), where every register of the top lies. The
+channels and the port strips hold none. Clusters are named by number, and every spare instance is named
+``spare_<cluster>_<class>_<index>``, for example ``spare_70_and2_1``, so that a script finds them by
+name. Every input of a cluster is tied low to the cluster's own tie cell, on the net
+``spare_<cluster>_tie``, and every output is open. The spare flip-flops have clock, data and scan inputs
+tied low, so they load no clock and are on no scan chain. A metal-only fix must cut a spare's inputs
+from its tie net before it connects them, and it leaves the tie cell in place.
+
+At ``clk`` every register of both levels has one whole cluster within 10 um of wire, measured from the
+register's centre to the cluster's farthest cell (at most 9.342 um in the routed tile and 9.585 um in
+the routed top). A ``clk`` fix can therefore use 2 NAND2, 2 NOR2, 2 INV, 2 AND2, an OR2, an AOI22, a
+BUFx4 and a flip-flop beside any register, which is a fix of a few gates. A larger ``clk`` change takes
+spares from several clusters and must be checked against its paths. At ``apb_clk`` the reach is set by
+the slew of the existing driver, since no driver can be resized in metal. An INVx1 driver of the APB
+block reaches 320 ps at SS with about 102 um of wire and one spare input, and 136 AND2 spares lie within
+that reach of every register of release 1.1's change. A change of that size, about 50 gates, fits with
+a quarter of each class left over. The specification (section Spare cells and metal-only changes)
+derives these figures.
+
+In release 1.3's metal top, release 1.1's change uses 72 spares of 15 clusters of the band. The top then
+keeps 1,215 free spares (179 NAND2, 198 NOR2, 179 INV, 169 AND2, 98 OR2, 99 AOI22, 95 BUFx4, 99
+flip-flops and 99 tie cells), and each tile keeps all 936 of its own. The cell counts of the views state
+the spares apart: a tile holds 19,223 cells that serve the function and 936 spares, and the metal top
+29,804 cells that serve the function, 72 of them used spares, and 1,215 free spares.
+
 Hand-off views
 --------------
 
@@ -419,6 +472,36 @@ and `Placement and pins`_ and `Power hook-up`_ apply to it. The grade's port bud
 timing views and power are given beside those of the 900 MHz grade in `Clock hook-up`_, `Timing views
 against flat timing`_ and `Limits of the views`_. The scan chains are stitched again in the grade's
 build, and its stitching reports give their lengths, order and inversions.
+
+Views of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``make spares`` builds release 1.3, and ``make`` includes it. The tile with spares and the base top are
+built from release 1.0's RTL and scripts with the spare stage added, and release 1.1's change is then
+made on the routed base top from spares alone. The tile with spares and the metal top are the views that
+a chip reads:
+
+=========  ================================  =========================================================
+Level      Folder                            Files
+=========  ================================  =========================================================
+block      ``build/spares/metal/handoff``    ``xbar_core_metal.{gds,lef,v,spef,func.sdc,shift.sdc}``,
+                                             ``xbar_core_metal_{ss,tt,ff}.lib``
+tile       ``build/spares/tile/handoff``     ``xbar_tile.{gds,lef,v,spef,func.sdc,shift.sdc}``,
+                                             ``xbar_tile_{ss,tt,ff}.lib``
+=========  ================================  =========================================================
+
+The cells inside keep their module names, ``xbar_core`` and ``xbar_tile``. The tile's views carry the
+same file names as release 1.0's, so a flat analysis of the metal top must read the tile's netlist and
+SPEF from ``build/spares/tile/handoff`` and never from ``build/tile/handoff``. The base top's own views,
+in ``build/spares/core/handoff``, show the block before the change and are not for a chip.
+
+The outline (127.44 um by 590.76 um) and the pins with their positions, order and layers are those of
+release 1.1, and the LEF pins of the metal top and of the tile with spares are shape for shape those of
+release 1.1's views, and so are the obstructions. The 36 bump sites are unchanged as well, so the metal top
+drops into the same chip floorplan, and `Placement and pins`_ and `Power hook-up`_ apply to it. The scan
+chains are stitched again in the base's build. Their lengths are those of `Scan hook-up`_, and the
+inversions of the tile's chains are 1,596, 1,598, 1,616 and 1,597 by its stitching report. The spare
+flip-flops are on no chain.
 
 Timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

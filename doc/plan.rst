@@ -35,7 +35,9 @@ An instance count is the number of placed standard cells without fill, decap and
 includes its port buffers, the broadcast repeaters, the clock trunk, the scan enable tree and the hold and
 repair buffers of its layout. Tile ``k`` switches bits ``[8k+7:8k]`` of every beat. The planned counts
 are those of the built design, 19,307 per tile and 29,415 for the top, and `Size by unit`_ gives them by
-unit.
+unit. They hold no spare cells. Release 1.3's base carries spare cells beside the cells that serve the
+function, and its counts always state them apart: 19,223 cells and 936 spares in each tile, 29,732 cells
+and 1,287 spares in the top (see `Spare cells and metal-only changes`_).
 
 The RTL is frozen at the commit that the README names. An RTL change after it needs a reason from a
 report, a review or a failing test.
@@ -1127,3 +1129,371 @@ Dynamic power grows with the clock. With release 1.1's workloads and definitions
 gives 62.39 mW at full load at SS (54.60 mW at 900 MHz), 4.7% at idle and 35.8% at 25% load (35.8 to
 36.3% over seeds 1 to 3), and the drop at 1.25 times full load is 0.71% on VDD and 0.70% on VSS with the
 tile's drop added to the top's, against the limit of 3%.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.1's change needed new base layers, because release 1.0 has no spare cells and its 50 new cells
+took the place of fillers. Release 1.3 is the 900 MHz core on a base that carries spare cells in every
+tile and in the band, so that a later fix of a few gates at ``clk``, or one of release 1.1's size at
+``apb_clk``, can be made in the metal and via layers alone. The base is built from release 1.0's RTL
+with release 1.0's scripts and one added stage, ``spares``, in build folders of its own
+(``build/spares/``). Release 1.1's change is then made again on the routed base from spares alone. That
+metal top is the product of the release: release 1.1's function and ``ID`` on base layers that keep
+every spare that the change did not use. Releases 1.0 to 1.2.1 stay as they are, and the 1 GHz grade
+keeps its base without spares.
+
+The tile with spares keeps the module name ``xbar_tile`` and is signed off as ``xbar_tile_spares`` with
+the tile's limits. The base top is signed off as ``xbar_core_spares`` with the top's limits, so that its
+recorded figures give the metal top's goals, and the metal top is signed off as ``xbar_core_metal``.
+Clocks, modes, ports, pins, outlines, layers, bumps and budgets are release 1.0's. The figures in this
+section are those of the base built for release 1.3 and of its metal top, unless another source is
+named.
+
+Cluster
+~~~~~~~
+
+Every spare belongs to a cluster of 13 LVT cells (``_ASAP7_75t_L``) of one fixed mix. Each class is
+there for a kind of fix:
+
+==========  =====  =========  ======================================================================
+Cell        Count  Width, um  Use
+==========  =====  =========  ======================================================================
+NAND2x1     2      0.324      any two-input function with the inverters, an AND2 as NAND2 and INV
+NOR2x1      2      0.324      an OR2 as NOR2 and INV, and the inverted forms
+INVx1       2      0.162      a polarity, and the second gate of a NAND2 or NOR2 pair
+AND2x2      2      0.324      a next state gated by an enable or a reset in one cell, the commonest
+                              fix of a register and release 1.1's form
+OR2x2       1      0.324      a bit forced to 1, as release 1.1's ``ID`` bit
+AOI22x1     1      0.540      a 2-to-1 multiplexer or an AND-OR term, with an inverter
+BUFx4       1      0.378      new loads on an existing net, or a long wire
+SDFHx1      1      1.350      a new state bit, in the scan flip-flop that every register of the
+                              design uses
+TIELOx1     1      0.162      the low level for every spare input of the cluster
+==========  =====  =========  ======================================================================
+
+The gates have the smallest drive that the flow allows. Its don't-use list bars the kit's xp33, xp5,
+xp67 and x1p cells for their pin access, so x1 is the smallest NAND2, NOR2 and INV, and AND2x2 and
+OR2x2 are the kit's smallest AND2 and OR2. The buffer is an x4 because a fix that adds loads to a net
+needs the drive. LVT is fast enough for a fix on a ``clk`` path and does not count against the limit
+of 25% SLVT instances.
+
+A cluster takes two rows. The upper row holds NAND2, NAND2, NOR2, NOR2, INV, INV, AND2, AND2 and OR2,
+and the lower row AOI22, SDFH, TIELO and BUFx4, centred under it. One site (0.054 um) separates
+neighbouring cells, so the cluster is 56 sites (3.024 um) wide and two rows of 0.270 um (0.540 um) tall,
+and its lower row is 48 sites wide. The cell widths add up to 5.022 um, so a cluster holds 1.356 um2
+of cells. No cell centre lies more than 1.49 um of wire from the cluster's centre.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Every input of a cluster is tied to the output of the cluster's own tie-low cell, on the net
+``spare_<n>_tie`` of cluster ``n``, and every output is left open. The spare flip-flop has CLK, D, SE
+and SI tied low, so it adds no clock load and is in no scan chain. The own scan check lists every spare
+flip-flop by name as off the chains, and the chain lengths of `Scan`_ are unchanged.
+
+Instances are named ``spare_<cluster>_<class>_<index>``, with the classes ``nand2``, ``nor2``, ``inv``,
+``and2``, ``or2``, ``aoi22``, ``buf``, ``flop`` and ``tie`` and an index of 0 or 1
+(``spare_70_and2_1``, for example). Scripts find the spares by this name, and the reach check fails on a
+``spare_*`` cell that does not follow it or is not of its class's LVT cell. A fix that uses a spare cuts
+the spare's inputs from the tie net and connects them to its own nets. The tie cell and the cluster's
+other spares stay on the tie net.
+
+Placement
+~~~~~~~~~
+
+The stage ``spares`` runs between global placement, which includes the scan stitching, and detailed
+placement. It therefore comes before the port buffering and the repair of slew and fan-out, which run at
+detailed placement, and before the clock tree, the timing repairs and the fill. Each cluster takes the
+nearest free place, two rows by 56 sites, within 20 rows of its grid point, measured along the wires
+from the point to the cluster's centre. A place is free when no fixed cell, tap, macro, hard blockage
+or cluster already placed covers it. The cluster is fixed there, and its cells and its tie net are marked
+dont-touch, so that the repairs neither size, buffer nor move them.
+
+A placement region keeps other cells out, so at the top a cluster whose place lies inside a region
+becomes a member of that region (design review, row 27). The tile's regions are released after global
+placement, and no tile cluster joins one.
+
+=================================  =========  ==================================================
+Spare stage                        Tile       Top
+=================================  =========  ==================================================
+clusters                           72         99
+largest offset from its point      1.55 um    2.95 um
+mean offset                        0.13 um    0.45 um
+clusters in a placement region     none       11 in ``west_registers``, 8 in ``south_launch``,
+                                              8 in ``north_launch``
+=================================  =========  ==================================================
+
+The largest offsets at the top lie beside the fixed broadcast repeaters in the band's edge rows, near
+x = 72 um, and along the east edge, where the edge taps take the last sites (up to 2.82 um). The stage's
+report (``build/spares/LEVEL/reports/spares.txt``) lists every cluster's grid point, place, offset and
+region.
+
+Grid and reach at clk
+~~~~~~~~~~~~~~~~~~~~~
+
+A fix at ``clk`` must stay short to fit a cycle of 1.111 ns, so every register of both levels has one
+whole cluster within 10 um of wire (design review, row 23). A register's reach to a cluster is the
+Manhattan distance from the register's centre to the centre of the cluster's farthest cell.
+
+The grid points lie on a checkerboard. Lines are ``py`` apart, the points on a line ``2 px`` apart, and
+alternate lines are shifted by ``px``. The covering radius of such a grid along the wires is the mean of
+the two pitches, ``(px + py) / 2``, and a square grid with the same radius needs twice the points. A
+register's reach is then at most the covering radius, plus 1.49 um from a cluster's centre to its
+farthest cell, plus the cluster's offset from its point. The pitches aim at 7.5 um, which leaves 2.5 um
+of the 10 um for the cluster's extent and its offset. Each level's cell
+area is divided into the fewest columns and lines that keep both pitches at or under 7.5 um, and grid
+points near an edge are moved inward so that the whole cluster fits. The tile's grid covers its core.
+Every register of the top lies in the band, and the channels and strips hold only repeaters, port
+buffers and clock taps, so the top's grid covers the band alone.
+
+=====  ===============================================  ============  ================  ========
+Level  Cell area, um                                    Pitch, um     Points            Clusters
+=====  ===============================================  ============  ================  ========
+tile   core, (2.16, 1.08) to (114.48, 57.24)            7.49 by 7.02  9 lines of 8      72
+top    band, (0, 257.88) to (127.44, 332.64)            7.50 by 7.48  11 lines of 9     99
+=====  ===============================================  ============  ================  ========
+
+The covering radius is 7.25 um in the tile and 7.49 um in the band. With the largest offsets the bound
+comes to 10.3 um in the tile and 11.9 um in the band. It is reached only by a register at a hole of the
+grid beside a cluster pushed away from it, and the offsets are small and point every way, so the rule is
+held on the placed layouts rather than on the bound. ``make spares-reach`` (``scripts/spare_reach.py``)
+measures every register of each level on the placed layout of the spare stage, and again on the routed
+metal top:
+
+====================  ==========  ==========
+Reach of a register   Tile        Top
+====================  ==========  ==========
+0 to 2 um             55          33
+2 to 4 um             826         433
+4 to 6 um             1,824       917
+6 to 8 um             2,755       1,400
+8 to 10 um            925         590
+over 10 um            0           0
+registers             6,385       3,373
+worst, spare stage    9.366 um    9.696 um
+worst, routed         9.342 um    9.585 um
+====================  ==========  ==========
+
+The routed figures come from the same script run on the routed tile and on the routed top, which gives
+9.585 um on the base and on the metal top alike. On a raster of 0.1 um over the placed clusters, no point
+of the tile's core lies further than 9.62 um from a whole cluster, so a tile register meets the rule
+wherever it is placed. In the band, points along the east edge (x above 120 um) and in a small patch
+near x = 80 um lie up to 10.9 um from one, and no register stands there. ``make spares-reach-bad``
+removes one cluster in the middle of the tile's placed layout and must fail. It does, with 81 registers
+between 10 and 20 um and the worst at 15.29 um.
+
+Within 10 um of wire every register therefore has 2 NAND2, 2 NOR2, 2 INV, 2 AND2, an OR2, an AOI22, a
+BUFx4 and a flip-flop, which makes a fix of a few gates. A ``clk`` change of release 1.1's size, about
+50 gates, takes spares from several clusters, is checked against its paths and is not promised.
+
+Reach at apb_clk
+~~~~~~~~~~~~~~~~
+
+At ``apb_clk`` the reach is set by slew, not by the 10 ns cycle (design review, row 24). No driver can be
+resized or added in metal, so the existing driver of each old data net must drive the wire out to its
+spare within the kit's max_transition of 320 ps at SS. The driver's output transition table at SS, read
+at the worst input slew that the limit allows (320 ps), gives the load at which its output slew reaches
+320 ps. That load, less one spare input and divided by the platform's estimate of signal wire
+capacitance, 0.173 fF/um, is the driver's reach. The spare input is the largest among the gates and the
+buffer, the B input of NOR2x1 at 0.985 fF.
+
+=========================================  ======================  ========  ======================  ========
+Net                                        Driver at the spare     Reach     Driver on the routed    Reach
+                                           stage                             base
+=========================================  ======================  ========  ======================  ========
+49 old data nets                           ``INVx1_ASAP7_75t_R``   102.2 um  ``INVx1_ASAP7_75t_R``   102.2 um
+``u_apb._0736_``, second input of the OR2  ``NOR2x1_ASAP7_75t_R``  102.7 um  ``NOR2x1_ASAP7_75t_R``  102.7 um
+``u_apb._0359_``, inverse of the APB       ``INVx1_ASAP7_75t_SL``  142.8 um  ``INVx1_ASAP7_75t_L``   125.2 um
+reset
+=========================================  ======================  ========  ======================  ========
+
+``INVx1_ASAP7_75t_R`` reaches 320 ps at 18.66 fF. The design review's estimate of 40 um was for an
+INVxp33 driver, a size that the flow never uses, and the same method gives it 30 um.
+
+The change needs 48 AND functions, one OR2 and buffers for 48 new loads, which the mapping puts on four
+BUFx4 of at most 16 loads each. With a quarter of each class left over, 48 AND functions made from AND2
+alone need 64 AND2, the OR2 needs 2, and the four buffers need 6. A spare counts when it lies within the
+reach of the drivers of all its users: every changed register's old data net, for the OR2 also
+``u_apb._0736_``, and for the buffers the reset's inverse.
+
+========  ============  ============  ======
+Spare     In the band   Within reach  Needed
+========  ============  ============  ======
+NAND2x1   198           136
+NOR2x1    198           136
+INVx1     198           136
+AND2x2    198           136           64
+OR2x2     99            68            2
+AOI22x1   99            68
+BUFx4     99            95            6
+SDFHx1    99            68
+========  ============  ============  ======
+
+The counts are those of the placed spare stage (``build/spares/core/reports/spare_reach.txt``). On the
+routed base, where the reset's inverse has an LVT driver, 89 buffers lie within its reach and the other
+counts are the same. The regular grid holds 2.1 times the AND2 needed, before the 136 NAND2 and INV that
+can make an AND as a pair, 34 times the OR2 and 16 times the buffers, so the register block gets no
+denser grid.
+
+Counts, area and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tie cells are part of the mix and of every count (design review, row 28):
+
+==========  ===========  ==========  ===========  ==========  =====
+Spare       Per cluster  Tile, 72    Eight tiles  Band, 99    Block
+                         clusters                 clusters
+==========  ===========  ==========  ===========  ==========  =====
+NAND2x1     2            144         1,152        198         1,350
+NOR2x1      2            144         1,152        198         1,350
+INVx1       2            144         1,152        198         1,350
+AND2x2      2            144         1,152        198         1,350
+OR2x2       1            72          576          99          675
+AOI22x1     1            72          576          99          675
+BUFx4       1            72          576          99          675
+SDFHx1      1            72          576          99          675
+TIELOx1     1            72          576          99          675
+all         13           936         7,488        1,287       8,775
+==========  ===========  ==========  ===========  ==========  =====
+
+The routed layouts of release 1.0 and of the base for release 1.3 compare as follows. Cells are counted
+from the routed DEF without fill and taps, and the utilization of the top counts its cells, taps and
+tiles over its core, as its routed report does. The band's utilization counts the cells and taps in the
+band's 127.44 by 74.76 um.
+
+===============================  ===========  ===========  ===========  ===========
+Figure                           Tile, 1.0    Tile, 1.3    Top, 1.0     Top, 1.3
+===============================  ===========  ===========  ===========  ===========
+cells serving the function       19,307       19,223       29,415       29,732
+spare cells                      0            936          0            1,287
+placed instances                 19,307       20,159       29,415       31,019
+spares, share of instances                    4.6%                      4.1%
+cell area                        3,891.3 um2  3,985.8 um2  3,690.9 um2  3,842.0 um2
+spares, share of cell area                    2.4%                      3.5%
+utilization                      62.1%        63.6%        77.6%        77.8%
+band utilization                                           34.2%        35.8%
+cell ceiling                     38,600       38,600       34,000       34,000
+===============================  ===========  ===========  ===========  ===========
+
+A tile's spares take 97.6 um2, 1.5% of its core, and the band's 134.2 um2, 1.4% of the band. The repairs
+of the base placed 84 fewer cells in the tile and 317 more in the top than those of release 1.0. The
+block holds 8 times 20,159 plus 31,019, that is 192,291 placed instances, of which 8,775 (4.6%) are
+spares with 915.3 um2 of cells, 1.2% of the die. The routed reports of the levels (``routed_func*.txt``)
+count 72 and 99 cells fewer than this table, because they leave the tie cells out with the taps. The
+sign-off's ``placed_cells`` includes them, and both levels stay within their ceilings.
+
+Leakage is taken from the kit's SS LVT Liberty, whose unit is 1 pW. Each cell's entry without a
+condition equals the mean of its state entries. With every input tied low the gates sit in one state.
+The spare flip-flop holds whatever it powered up with, so it keeps the mean.
+
+==========  =====  ===========  ===============
+Spare       Count  Mean, nW     Tied low, nW
+==========  =====  ===========  ===============
+NAND2x1     2      7.24         2.77
+NOR2x1      2      8.96         7.01
+INVx1       2      4.83         3.51
+AND2x2      2      15.13        13.70
+OR2x2       1      13.12        17.01
+AOI22x1     1      15.86        5.54
+BUFx4       1      22.56        26.98
+SDFHx1      1      25.34        25.34
+TIELOx1     1      0.002        0.002
+cluster     13     149.2        128.9
+==========  =====  ===========  ===============
+
+A tile's spares therefore leak 10.7 uW, the band's 14.8 uW, and the top with its eight tiles 100.7 uW,
+by the mean figures. Added to the idle power of `Figures`_ (2.434 mW) this estimate moves the idle
+ratio from 4.5% to 4.6%. The power, drop and SLVT figures of release 1.3 are those that its own checks
+measure on the metal top with its tiles.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The change starts from the routed base top with its spares (``build/spares/core/final``) and the
+abstract of the tile with spares. The base's synthesis is release 1.0's, so release 1.1's derivation
+applies, and it is run again on the base. Its report is the same as release 1.1's: 3,373 registers
+paired by name, 65,536 random states, and 49 registers with a new next state. The 48 enables take an AND2
+with the APB reset's inverse ``u_apb._0359_``, ``u_apb.apb_prdata[8]`` takes an OR2 with
+``u_apb._0736_``, and one buffer on ``u_apb._0359_`` carries the 48 new loads. Every form is proved on
+every input of its cone.
+
+The mapping (``scripts/spare_map.py``) makes every new gate from free spares within the reach of its
+old data net's driver (`Reach at apb_clk`_). An AND function takes an AND2 spare, or a NAND2 and an INV
+of one cluster. The OR2 takes an OR2 spare, or a NOR2 and an INV. Each offer is scored by its wire, the
+Manhattan length from the old net's driver through the spares to the register, and a pair counts 10 um
+longer for its second gate's delay. The offers are taken greedily, shortest wire first, each register
+and each spare once. The 48 new loads are then split by location into groups of at most 16, each split
+halving a group by count across its longer side, and each group takes the free BUFx4 nearest its centre
+within the reach of the reset inverse's driver.
+
+=========================================  =================================================================
+Result                                     On the routed base
+=========================================  =================================================================
+registers reconnected                      49
+AND functions from an AND2                 29
+AND functions from a NAND2 and an INV      19
+OR2 from an OR2                            1
+buffers for the 48 new loads               4 (clusters 61, 62, 87 and 88)
+spares used                                72: 29 AND2, 19 NAND2, 19 INV, 1 OR2, 4 BUFx4
+clusters touched                           15: 51, 52, 61, 62, 69, 70, 71, 78, 79, 80, 87, 88, 89,
+                                           97 and 98
+new nets                                   72: 49 gate outputs, 19 between a NAND2 and its INV,
+                                           4 buffer outputs
+nets routed again                          138: 49 old data nets, 72 new nets, 2 side nets,
+                                           15 tie nets
+longest wire through a spare               57.95 um, ``spare_97_nand2_1`` with ``spare_97_inv_0`` for
+                                           ``u_apb.in_enable[5]``
+=========================================  =================================================================
+
+The mapping's report is ``build/spares/metal/map/report.txt``. The used spares' tie connections are cut,
+and only the touched nets are routed again. Nothing takes a filler's place, and every cell and filler of
+the base stays where it is. The metal top therefore holds the same 31,019 placed instances as the base:
+29,732 kept cells, 72 spares that now serve the function and 1,215 spares still free (179 NAND2, 198
+NOR2, 179 INV, 169 AND2, 98 OR2, 99 AOI22, 95 BUFx4, 99 SDFHx1 and 99 TIELOx1).
+
+The sign-off of the metal top holds a frozen table against the routed base that keeps ``ports``, ``pins``,
+``pin_order``, ``outline``, ``clock_tree`` and ``base_layers``. Its locked goals allow 0 cells added,
+removed, resized or moved, and its own goal at most 138 nets routed again. The sign-off proves the metal top equal to the
+patched RTL and runs the patched testbench on its netlist, as for release 1.1. Setup and hold of every path
+through a touched net are reported at every mode and corner (``build/spares/metal/reports/``).
+
+Timing goals of the metal top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slack figure of the metal top, setup or hold in one mode at one corner, whose worst path touches no
+changed net stays within 1 ps of the figure recorded for ``xbar_core_spares``. Where the change lengthens
+the worst path of a figure, the goal is the base path's slack less the delay of the detour computed here,
+and every limit of the top holds as well (design review, row 25).
+
+The change adds its wire inside the APB block, among the block's clock tree leaves and port nets, and
+the coupling to them moves the block's paths although none of them passes a changed net. Release 1.1's
+change added 102 um of wire to the same block (the sign-off's wire length rose from 281,830 to 281,932
+um) and moved the block's worst port path, the shift-mode setup path from ``u_apb.apb_prdata[8]`` to
+its port, by 0.7 ps. The mapping plans 1,846 um of new wire: each data net's detour through its spares
+less its old direct wire, each buffer's star to its gates and each side net's branch to its spares, as
+Manhattan lengths (``build/spares/metal/map/report.txt``). At release 1.1's ratio the detour delay of an
+APB block path is 1,846 x 0.7 / 102 = 12.7 ps, which is taken at every corner because the slow corner's
+ratio is the largest.
+
+The APB block's paths are the worst shift-mode setup paths at every corner, and its port inputs
+(``apb_pwdata`` into ``u_apb.wdata_q``) lie within 0.4 ps of the worst hold path at TT. Those figures
+keep the base's APB path slack less 12.7 ps. Every other figure keeps the base's figure less 1 ps. The
+base figures are those that the sign-off recorded for ``xbar_core_spares``.
+
+====================  ===========  =========================================================  ===========
+Figure                Base         Worst path of the base, or its APB block path              Goal
+====================  ===========  =========================================================  ===========
+setup, func, SS       +86.9 ps     ``u_matcher.accept_pointer_q`` to ``ig_grant_valid``       +85.8 ps
+setup, func, TT       +369.9 ps    ``eg_credit[4]`` to ``u_scheduler.credit_pulse``           +368.9 ps
+setup, func, FF       +408.9 ps    ``eg_credit[4]`` to ``u_scheduler.credit_pulse``           +407.8 ps
+setup, shift, SS      +4,770.1 ps  ``u_apb.apb_prdata[8]`` to its port (APB)                  +4,757.4 ps
+setup, shift, TT      +4,838.0 ps  ``u_apb.apb_prdata[8]`` to its port (APB)                  +4,825.2 ps
+setup, shift, FF      +4,878.2 ps  ``u_apb.apb_prdata[8]`` to its port (APB)                  +4,865.4 ps
+hold, SS, both modes  +23.0 ps     ``u_matcher.grant_q`` to ``u_matcher.grant_q``             +21.9 ps
+hold, TT, both modes  +13.7 ps     ``apb_pwdata[9]`` to ``u_apb.wdata_q[9]`` (APB), +14.1 ps  +1.4 ps
+hold, FF, both modes  +5.7 ps      ``ig_req[565]`` to ``u_matcher.request_q[565]``            +4.6 ps
+====================  ===========  =========================================================  ===========
+
+The goals are in the metal top's sign-off configuration. The touched-path reports give setup and hold of
+every path through a changed net in both modes at SS, TT and FF.

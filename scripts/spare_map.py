@@ -194,6 +194,23 @@ def main():
         for name in names:
             used.append({"spare": name, "class": spares.kind(name), "serves": register,
                          "distance_um": round(cost, 2)})
+    # Planned new wire, as Manhattan lengths: each data net's detour through its spares less the old
+    # direct wire, the star from each buffer to its gates, and each side net's branch to its spares.
+    planned = 0.0
+    for register in gates:
+        names, cost = gates[register]
+        driver = mapper.reach(layout.pin_net[(register, "D")])[0]
+        planned += mapper.cost(layout.pin_net[(register, "D")], names, register) - \
+            manhattan(layout.centre(driver), layout.centre(register))
+        side = buffered.get(register)
+        if side:
+            planned += manhattan(spares.centres[side], spares.centres[names[0]])
+        else:
+            planned += manhattan(layout.centre(mapper.reach(sides[register])[0]), spares.centres[names[0]])
+    for buffer in set(buffered.values()):
+        side = next(sides[register] for register, name in buffered.items() if name == buffer)
+        planned += manhattan(layout.centre(mapper.reach(side)[0]), spares.centres[buffer])
+
     clusters = sorted({int(entry["spare"].split("_")[1]) for entry in used})
     tie_nets = [layout.pin_net[(f"spare_{cluster}_tie_0", "L")] for cluster in clusters]
     touched.update(tie_nets)
@@ -214,6 +231,7 @@ def main():
         "clusters": clusters,
         "new_nets": new_nets,
         "touched_nets": sorted(touched),
+        "planned_wire_um": round(planned, 1),
         "reaches": {net: {"driver": driver, "master": master, "reach_um": round(length, 1)}
                     for net, (driver, master, length) in mapper.reaches.items()},
     }
@@ -232,6 +250,7 @@ def main():
         f"nets rerouted: {len(touched)} ({len(register_nets)} old data nets, {len(new_nets)} new nets, "
         f"{len(touched) - len(register_nets) - len(new_nets) - len(tie_nets)} side nets, {len(tie_nets)} tie nets)",
         f"longest wire through a spare: {longest['distance_um']} um ({longest['spare']} for {longest['serves']})",
+        f"planned new wire: {planned:.0f} um",
         "",
         "driver reach at the slow corner:",
     ]
@@ -243,7 +262,7 @@ def main():
                      f"{entry['distance_um']}")
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:6]))
+    print("\n".join(lines[:7]))
     print(f"SPARE MAP PASS: {len(register_nets)} registers from {len(used)} spares in {len(clusters)} clusters")
     return 0
 

@@ -140,3 +140,56 @@ reason = "the status word is held from before its request toggle leaves until th
 [[goal]]
 figure = "nets_rerouted"
 max = 138
+
+# Timing against the base with spares, whose figures runs/signoff.csv records. A figure whose worst
+# path lies outside the APB block stays within 1 ps of the base. The APB block's clock and port nets
+# run among the change's new wires, so its paths keep the base's slack less the detour delay that the
+# specification computes for 1,846 um of planned wire, 12.7 ps: its port outputs, the worst shift
+# paths at every corner, and its port inputs, which are the worst hold paths at TT after the change.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0858
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.0219
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min = 0.3689
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.0014
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.4078
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0046
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 4.7574
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.0219
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min = 4.8252
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.0014
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 4.8654
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0046
