@@ -170,7 +170,7 @@ spares-core:
 
 metal: eco-sources
 	$(SPARES_MAKE) eco-patch handoff-metal route-metal spares-pictures
-	$(MAKE) --no-print-directory spares-reach metal-map-bad
+	$(MAKE) --no-print-directory spares-reach metal-map-bad spares-changes
 
 # the mapping must fail when the drivers reach no spare: a wire capacitance that leaves about 1 um
 metal-map-bad:
@@ -182,6 +182,15 @@ metal-map-bad:
 	@cat $(SPARES_BUILD)/metal/map/bad/verdict.txt
 	@grep -q '^SPARE MAP FAIL: no free and2, or nand2 with inv, within the reach' $(SPARES_BUILD)/metal/map/bad/verdict.txt
 .PHONY: spares spares-tile spares-core metal metal-map-bad
+
+# release 1.3's hand-off views against release 1.1's, whose tile is release 1.0's
+spares-changes:
+	@$(PYTHON) scripts/compare_handoff.py --level xbar_tile --name xbar_tile --against "release 1.1" \
+	  --released $(TILE_HANDOFF) --changed $(SPARES_BUILD)/tile/handoff --out $(SPARES_BUILD)/tile/reports/handoff_changes.rst
+	@$(PYTHON) scripts/compare_handoff.py --level xbar_core --name xbar_core_metal --against "release 1.1" \
+	  --released $(HANDOFF.eco) --changed $(SPARES_BUILD)/metal/handoff --out $(SPARES_BUILD)/metal/reports/handoff_changes.rst
+	@cat $(SPARES_BUILD)/tile/reports/handoff_changes.rst $(SPARES_BUILD)/metal/reports/handoff_changes.rst
+.PHONY: spares-changes
 
 # Every register's distance to its nearest whole spare cluster at both levels of the base, against
 # 10 um, and at the top the spares within the slew reach of the drivers of release 1.1's change, with
@@ -257,7 +266,8 @@ RECORD_PICTURES := core-placement:core/pictures/core_placement.png:160 \
   tile-placement:tile/pictures/placement.png:700 tile-rows:tile/pictures/rows.png:700 \
   tile-layout:tile/pictures/layout.png:700 eco-band:eco/pictures/eco_band.png:700 \
   grade-core-band-placement:1ghz/core/pictures/core_placement_band.png:700 \
-  grade-tile-layout:1ghz/tile/pictures/layout.png:700
+  grade-tile-layout:1ghz/tile/pictures/layout.png:700 spares-tile:spares/tile/pictures/spares.png:700 \
+  spares-band:spares/core/pictures/spares.png:700 metal-band:spares/metal/pictures/metal_band.png:700
 
 # the routed top with its tiles' layout, drawn from the merged GDS
 $(BUILD)/core/pictures/core_gds.png: $(BUILD)/core/final.gds scripts/gds_picture.py

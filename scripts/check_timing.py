@@ -62,6 +62,8 @@ def main():
              f"clocks {runs[0]['clocks']}")
     if "tree" in runs[0]:
         basis += f"; {runs[0]['tree']} at {runs[0]['mode']} {runs[0]['corner']}"
+    if float(runs[0].get("spare_open_outputs", 0)):
+        basis += f"; {float(runs[0]['spare_open_outputs']):.0f} open spare outputs without parasitics"
     if runs[0]["parasitics_top"] != "extracted" or runs[0]["parasitics_block"] != "extracted":
         basis += "; an estimate before the final layouts"
     figure = (f"setup WNS {setup['setup_wns']:.1f} ps ({setup['mode']} {setup['corner']}), "

@@ -38,11 +38,29 @@ if {$::env(CLOCKS) eq "propagated"} {
 }
 read_parasitics
 
-with_output_to_variable annotation { report_parasitic_annotation }
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "parasitic annotation not reported"
 }
+
+# The open outputs of spare cells drive no net, so they have nothing to annotate. A listed pin counts
+# as open only if the design finds it and it has no net.
+set spare_open 0
+set section ""
+foreach line [split $annotation \n] {
+  if {[string match "Found*partially*" $line]} {
+    set section partial
+  } elseif {[string match "Found*" $line]} {
+    set section unannotated
+  } elseif {$section eq "unannotated" && [regexp {(^|/)spare_[^/]+/[A-Z]+$} [string trim $line]]} {
+    set pin [get_pins -quiet [string trim $line]]
+    if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      incr spare_open
+    }
+  }
+}
+set unannotated [expr {$unannotated - $spare_open}]
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -85,6 +103,7 @@ puts $result "parasitics_block [expr {$::env(SPEF_BLOCK) eq "" ? "none" : "extra
 puts $result "instances [llength [get_cells -hierarchical *]]"
 puts $result "nets [llength [get_nets -hierarchical *]]"
 puts $result "unannotated_drivers $unannotated"
+puts $result "spare_open_outputs $spare_open"
 puts $result "partial_drivers $partial"
 puts $result [format "setup_wns %.1f" $setup_wns]
 puts $result [format "setup_tns %.1f" $setup_tns]

@@ -110,14 +110,16 @@ Python 3. `build/` holds every result and is made anew by make.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: lock, testbench with coverage and mutants at both levels, `idle_single` on the patched RTL from its once-failing start, over 30 starts at each period and on a testbench copy that must fail, the clock gate check in the four-state simulator with its failing case, the tile through placement with its gate and equivalence check, early sign-off of both levels, the floorplan check with its failing case, the patched testbench on the patched RTL of the ECO and of both grade levels, and the ECO's patch derivation with its failing case |
-| `make` | both levels of release 1.0 from RTL to GDS, with the hand-off views in `build/tile/handoff/` and `build/core/handoff/`, then the ECO of release 1.1 on the routed top, with its views in `build/eco/handoff/`, then both levels of the 1 GHz grade in `build/1ghz/`, with their views and their differences from release 1.1's |
-| `make signoff` | `make`, then the whole sign-off of the tile, the release 1.0 top and the ECO's top, the own checks on both tops, and the equivalence of the ECO's netlist with the patched RTL, then the same for both levels of the 1 GHz grade |
+| `make check` | the test command: lock, testbench with coverage and mutants at both levels, `idle_single` on the patched RTL from its once-failing start, over 30 starts at each period and on a testbench copy that must fail, the clock gate check in the four-state simulator with its failing case, the tile through placement with its gate and equivalence check, early sign-off of both levels, the floorplan check with its failing case, the tile's spare reach with its failing case, the patched testbench on the patched RTL of the ECO and of both grade levels, and the ECO's patch derivation with its failing case |
+| `make` | both levels of release 1.0 from RTL to GDS, with the hand-off views in `build/tile/handoff/` and `build/core/handoff/`, then the ECO of release 1.1 on the routed top, with its views in `build/eco/handoff/`, then both levels of the 1 GHz grade in `build/1ghz/`, with their views and their differences from release 1.1's, then release 1.3's base with spare cells and its metal top in `build/spares/` |
+| `make signoff` | `make`, then the whole sign-off of the tile, the release 1.0 top and the ECO's top, the own checks on both tops, and the equivalence of the ECO's netlist with the patched RTL, then the same for both levels of the 1 GHz grade, and for the tile and top with spares and the metal top |
 | `make grade`, `make checks-grade`, `make equivalence-grade`, `make vt-mix-grade` | the 1 GHz grade alone, its own checks, the equivalence of its routed top with the patched RTL, and its cells by unit and threshold voltage |
 | `make sim` | every testbench run in Verilator and in the four-state simulator |
 | `make idle-single-case`, `make idle-single-sweep`, `make idle-single-bad` | `idle_single` on the patched RTL from the third random start at 1.000 ns, from starts 1 to 30 at 1.111 ns and 1.000 ns (summary in `build/idle_single/sweep.txt`), and on a testbench copy whose planned frame cannot reach the third iteration, which must fail with the coverage message |
 | `make sim-clock-gates` | every testbench run in both simulators with a probe on each clock gate, which holds every gate to the edges that the specification's clock gating rules allow; `make sim-clock-gates-bad` must fail on a copy of the RTL whose tile root gate never closes |
 | `make route-eco`, `make checks-eco` | the ECO alone, and the own checks on its layout |
+| `make spares`, `make checks-metal`, `make equivalence-metal` | release 1.3: the tile and top with spare cells in `build/spares/`, release 1.1's change made on that base from spares alone, with the views in `build/spares/*/handoff/`; the own checks on the metal top, and the equivalence of its routed netlist with the patched RTL |
+| `make spares-reach`, `make spares-reach-bad`, `make metal-map-bad`, `make spares-changes` | every register's distance to a whole spare cluster at both levels and the spares within reach of the change, the same check on a tile without one cluster, which must fail, the spare mapping with drivers that reach no spare, which must fail, and release 1.3's views against release 1.1's |
 | `make checks` | the own checks: four-state start, scan shift, flat timing, power ratios, Vt share and clock figures, drop maps, full-load drop at 1.25 times |
 | `make compare-views`, `make cell-kinds`, `make worst-paths` | the top's timing views against flat timing, the cells by kind, and the worst paths of each level |
 
