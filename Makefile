@@ -216,7 +216,7 @@ spares-reach-bad: $(SPARES_BUILD)/tile/spares.odb
 	! $(SPARE_REACH) --def $(SPARES_BUILD)/tile/spares_bad.def --out $(SPARES_BUILD)/tile/reports/spare_reach_bad.txt
 	@grep -q '^SPARES FAIL .*no whole cluster within 10.0 um' $(SPARES_BUILD)/tile/reports/spare_reach_bad.txt
 
-$(SPARES_BUILD)/tile/spares.odb:
+$(SPARES_BUILD)/tile/spares.odb: FORCE
 	$(SPARES_MAKE) $@
 .PHONY: spares-reach-tile spares-reach spares-reach-bad
 

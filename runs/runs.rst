@@ -56,6 +56,9 @@ clean build, 1 GHz          01b29ec  top    GDS, SIGNOFF PASS    +42.9     0    
 release, ECO                01b29ec  top    GDS, release PASS    +83.7     0       +3.9       0         0      3,695           `Release 1.2.1`_
 release, 1 GHz              01b29ec  tile   GDS, release PASS    +59.3     0       +4.5       0         0      3,932           `Release 1.2.1`_
 release, 1 GHz              01b29ec  top    GDS, release PASS    +42.9     0       +4.1       0         0      3,726           `Release 1.2.1`_
+base with spares            fb372a5  tile   GDS, SIGNOFF PASS    +75.5     0       +9.3       0         0      3,986           `Base with spares`_
+base with spares            fb372a5  top    GDS, SIGNOFF PASS    +86.9     0       +5.7       0         0      3,842           `Base with spares`_
+metal-only change           fb372a5  top    GDS, SIGNOFF PASS    +86.9     0       +5.7       0         0      3,842           `Base with spares`_
 ==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
 
 Runs of the testbench alone, which changed no layout, are recorded in `Testbench gaps closed`_.
@@ -70,3 +73,4 @@ Runs of the testbench alone, which changed no layout, are recorded in `Testbench
 .. _1 GHz grade: grade-1ghz.rst
 .. _Release 1.2: release-1.2.rst
 .. _Release 1.2.1: release-1.2.1.rst
+.. _Base with spares: spares.rst

@@ -56,6 +56,44 @@ xbar_core_eco,setup_slack_ns,0.083688
 xbar_core_eco,synth_cells,17268
 xbar_core_eco,timed_endpoints,21828
 xbar_core_eco,wire_length_um,281932
+xbar_core_metal,bench_cut_through_cycles,4
+xbar_core_metal,bench_cycles,1989
+xbar_core_metal,bench_grant_delay_cycles,7
+xbar_core_metal,bench_link_rate_pct,100
+xbar_core_metal,bench_window_from_ns,353
+xbar_core_metal,bench_window_to_ns,2132
+xbar_core_metal,cell_area_um2,3842.05
+xbar_core_metal,core_area_um2,75217.6
+xbar_core_metal,die_area_um2,75286.5
+xbar_core_metal,excepted_endpoints,452
+xbar_core_metal,exceptions,26
+xbar_core_metal,hold_slack_ns,0.005657
+xbar_core_metal,max_delays_ns,11.111
+xbar_core_metal,period_ns,1.111
+xbar_core_metal,power_mw,51.5565
+xbar_core_metal,setup_slack_ns,0.086875
+xbar_core_metal,synth_cells,17268
+xbar_core_metal,timed_endpoints,21828
+xbar_core_metal,wire_length_um,283861
+xbar_core_spares,bench_cut_through_cycles,4
+xbar_core_spares,bench_cycles,1973
+xbar_core_spares,bench_grant_delay_cycles,7
+xbar_core_spares,bench_link_rate_pct,100
+xbar_core_spares,bench_window_from_ns,332
+xbar_core_spares,bench_window_to_ns,2112
+xbar_core_spares,cell_area_um2,3842.05
+xbar_core_spares,core_area_um2,75217.6
+xbar_core_spares,die_area_um2,75286.5
+xbar_core_spares,excepted_endpoints,452
+xbar_core_spares,exceptions,26
+xbar_core_spares,hold_slack_ns,0.005657
+xbar_core_spares,max_delays_ns,11.111
+xbar_core_spares,period_ns,1.111
+xbar_core_spares,power_mw,51.5812
+xbar_core_spares,setup_slack_ns,0.086875
+xbar_core_spares,synth_cells,17368
+xbar_core_spares,timed_endpoints,21828
+xbar_core_spares,wire_length_um,282389
 xbar_tile,bench_cut_through_cycles,4
 xbar_tile,bench_cycles,1973
 xbar_tile,bench_grant_delay_cycles,7
@@ -92,3 +130,21 @@ xbar_tile_1ghz,setup_slack_ns,0.059333
 xbar_tile_1ghz,synth_cells,16870
 xbar_tile_1ghz,timed_endpoints,27182
 xbar_tile_1ghz,wire_length_um,168175
+xbar_tile_spares,bench_cut_through_cycles,4
+xbar_tile_spares,bench_cycles,1973
+xbar_tile_spares,bench_grant_delay_cycles,7
+xbar_tile_spares,bench_link_rate_pct,100
+xbar_tile_spares,bench_window_from_ns,332
+xbar_tile_spares,bench_window_to_ns,2112
+xbar_tile_spares,cell_area_um2,3985.78
+xbar_tile_spares,core_area_um2,6307.89
+xbar_tile_spares,die_area_um2,6802.44
+xbar_tile_spares,excepted_endpoints,0
+xbar_tile_spares,exceptions,2
+xbar_tile_spares,hold_slack_ns,0.009285
+xbar_tile_spares,period_ns,1.111
+xbar_tile_spares,power_mw,5.9177
+xbar_tile_spares,setup_slack_ns,0.075539
+xbar_tile_spares,synth_cells,16636
+xbar_tile_spares,timed_endpoints,27182
+xbar_tile_spares,wire_length_um,173545

@@ -8,7 +8,7 @@ import re
 import sys
 
 from netlist import NetlistError
-from power_units import CLOCK_UNITS, UNITS, Classifier, UnitError
+from power_units import CLOCK_UNITS, SPARE_UNITS, UNITS, Classifier, UnitError
 from results import ResultError, read_result, run_problem
 
 LIMITS = {"idle": 15.0, "load25": 40.0}
@@ -159,6 +159,9 @@ def unit_table(run, period_ns):
     rows = []
     for unit in UNITS:
         internal, switching, leakage, transitions, outputs = run["units"][unit]
+        # levels without spares keep their table
+        if unit in SPARE_UNITS and not any(run["units"][unit]):
+            continue
         rate = transitions * period_ns * 1e-9 / outputs if outputs else 0.0
         rows.append([unit, f"{internal:.3f}", f"{switching:.3f}", f"{leakage:.3f}",
                      f"{internal + switching + leakage:.3f}", f"{rate:.3f}"])

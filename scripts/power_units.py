@@ -13,6 +13,7 @@ BLOCK_UNITS = (
     "output stage",
     "reset and shared control",
     "tile port, hold and repair buffers",
+    "tile spare cells",
 )
 BAND_UNITS = (
     "band clock trunk, trees and gates",
@@ -22,9 +23,11 @@ BAND_UNITS = (
     "broadcast repeaters",
     "APB block",
     "rest of the band",
+    "band spare cells",
 )
 UNITS = BLOCK_UNITS + BAND_UNITS
 CLOCK_UNITS = (BLOCK_UNITS[0], BAND_UNITS[0])
+SPARE_UNITS = ("tile spare cells", "band spare cells")
 
 # cells that the layout flow adds carry a lower-case prefix and a number
 FLOW_CELL = re.compile(r"^[a-z][a-z_]*\d[\d_]*$")
@@ -164,6 +167,8 @@ class Classifier:
         """Unit of a leaf cell by its full name, where a block's cells are INSTANCE/NAME."""
         if "/" in name:
             leaf = name.split("/", 1)[1]
+            if leaf.startswith("spare_"):
+                return "tile spare cells"
             if CLOCK_CELL.search(leaf):
                 return "tile clock tree and gates"
             if FLOW_CELL.match(leaf):
@@ -172,6 +177,8 @@ class Classifier:
             if unit is None:
                 raise UnitError(f"cell {name} belongs to no unit")
             return unit
+        if name.startswith("spare_"):
+            return "band spare cells"
         if CLOCK_CELL.search(name):
             return "band clock trunk, trees and gates"
         for prefix, unit in BAND_PREFIXES:

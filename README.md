@@ -27,6 +27,17 @@ in `doc/design_review.rst`. `runs/` holds the table of layout runs and their rec
 
 ## Status
 
+Release 1.3 is built but not yet signed off. It implements the 900 MHz core again on a base with spare
+cells, 72 clusters of 13 cells in each tile and 99 in the band, from release 1.0's RTL and scripts with
+one added spare stage, and makes release 1.1's change on the routed base in the metal and via layers
+alone: 72 spares in 15 clusters take the change's gates, and no cell is added, removed, resized or
+moved. Its three configurations, `xbar_tile_spares`, `xbar_core_spares` and `xbar_core_metal`, each gave
+SIGNOFF PASS in a run of its own on one build, and the own checks passed on the metal top with its tiles
+(run records, Base with spare cells and the metal-only change). The clean `make signoff` of all eight
+configurations and the release runs of `xbar_tile_spares` and `xbar_core_metal` have not run, and
+release 1.3 is signed off only once they pass. Its views are in `build/spares/tile/handoff/` and
+`build/spares/metal/handoff/`, with pins and outline equal to release 1.1's.
+
 Release 1.2.1 is commit `01b29ec`, and every level of it is signed off. `make signoff` from an empty
 `build/` at that commit built release 1.0, the ECO of release 1.1 and both levels of the 1 GHz grade,
 and gave SIGNOFF PASS for all five configurations: the tile, the release 1.0 top, the ECO's top, and the
@@ -62,7 +73,7 @@ sample of windows.
 The requirements' estimate of about 241,000 instances assumed 28,000 a tile. At the largest buffer
 depth (28 beats) a tile has 19,307 placed cells and the top 29,415, so the block has 183,871. The
 specification's planned sizes were corrected to these counts, and nothing was added to reach a size.
-In the 1 GHz grade the tile has 19,637 placed cells and the top 29,933, 187,029 in all.
+In the 1 GHz grade the tile has 19,637 placed cells and the top 29,933, 187,029 in all. Release 1.3's tile has 19,223 cells that serve the function and 936 spare cells, and its top 29,732 and 1,287, so the block holds 183,516 cells that serve the function and 8,775 spares, 192,291 in all.
 
 ## Targets and results
 
@@ -70,37 +81,37 @@ Figures are from the clean build of release 1.2.1 at commit `01b29ec`: the whole
 signoff`, which runs `signoff run signoff/NAME.toml --record`), the project's own checks of the same
 build, and the testbench's runs within the sign-off. Every figure equals the clean build of release 1.2
 at `4eb1512`, and those of the tile, the release 1.0 top and the release 1.1 top equal the clean builds
-of release 1.0 at `57e2786` and release 1.1 at `f380f8e`. The 1 GHz columns are the grade's, at 1.000 ns.
+of release 1.0 at `57e2786` and release 1.1 at `f380f8e`. The 1 GHz columns are the grade's, at 1.000 ns. The two columns of release 1.3 come from the runs of its own build (run records, Base with spare cells and the metal-only change), not from a clean build.
 
-| Target | Limit | Tile | Top, release 1.0 | Top, release 1.1 | Tile, 1 GHz | Top, 1 GHz | Source |
-|---|---|---|---|---|---|---|---|
-| setup slack, func, SS, 1.111 ns (1.000 ns in the 1 GHz grade) | at least 0 | +71.9 ps | +83.7 ps | +83.7 ps | +59.3 ps | +42.9 ps | sign-off |
-| hold slack, worst corner (FF) | at least 0 | +10.0 ps | +3.9 ps | +3.9 ps | +4.5 ps | +4.1 ps | sign-off |
-| setup slack, scan shift at 100 MHz, SS | at least 0 | +6,687 ps | +4,767 ps | +4,767 ps | +6,738 ps | +4,772 ps | sign-off |
-| port registers from the mean clock arrival | 30 ps | 10.3 ps | 14.2 ps | 14.2 ps | 9.1 ps | 27.2 ps | sign-off |
-| clock slew at TT | 60 ps | 38.1 ps | 35.4 ps | 35.4 ps | 32.6 ps | 31.0 ps | sign-off |
-| flat timing, tiles in the top, setup | at least 0 |  | +74.4 ps (func SS) | +74.4 ps (func SS) |  | +32.9 ps (func SS) | own check |
-| flat timing, tiles in the top, hold | at least 0 |  | +7.1 ps (func FF); +14.0 TT, +20.0 SS | +7.1 ps (func FF); +14.0 TT, +20.0 SS |  | +7.5 ps (func FF); +12.2 TT, +23.4 SS | own check |
-| flat clock skew, all 54,214 registers |  |  | 33 ps SS, 21 ps FF | 33 ps SS, 21 ps FF |  | 46 ps SS | own check |
-| SLVT share of instances | 25% | 0.6% | 4.7% (1.3% of the block) | 4.7% (1.3% of the block) | 1.8% | 4.4% (2.2% of the block) | own check |
-| tile outline, starting utilization | 2:1, 50% | 116.64 x 58.32 um, 49.8% |  |  | same outline |  | floorplan check |
-| die area | 6,803 um2 tile, 75,290 um2 top | 6,802 um2 | 75,286 um2 | 75,286 um2 | 6,802 um2 | 75,286 um2 | sign-off |
-| channels between tiles | 10 um |  | 8.1 um | 8.1 um |  | 8.1 um | floorplan |
-| routing layers | M6, M7 | M6 | M7, supply M9 | M7, supply M9 | M6 | M7, supply M9 | sign-off |
-| static drop at full load, sign-off's activity | 0.6% tile, 1.8% top | 0.19% | 0.65% | 0.65% | 0.24% | 0.74% | sign-off |
-| static drop at 1.25 times full load, tile added to top | 3% each rail |  | VDD 0.58%, VSS 0.58% at 68.2 mW | VDD 0.58%, VSS 0.58% at 68.3 mW |  | VDD 0.71%, VSS 0.70% at 78.0 mW | own check |
-| full-load power, SS |  |  | 54.59 mW (54.59 to 54.62 over seeds 1 to 3) | 54.60 mW (54.60 to 54.62) |  | 62.39 mW (62.32 to 62.40 over seeds 1 to 3) | own check |
-| idle power over full load | 15% |  | 4.5% (2.43 mW); 4.5% over seeds 1 to 3 | 4.5% (2.43 mW); 4.5% over seeds 1 to 3 |  | 4.7% (2.95 mW); 4.7% over seeds 1 to 3 | own check |
-| 25% load power over full load | 40% |  | 35.5% (19.39 mW); 35.5 to 36.0% over seeds 1 to 3 | 35.4% (19.35 mW); 35.4 to 36.0% over seeds 1 to 3 |  | 35.8% (22.36 mW); 35.8 to 36.3% over seeds 1 to 3 | own check |
-| link rate | at least 99% |  | 100% | 100% |  | 100% | testbench |
-| cut-through, west to east pins | 6 cycles |  | 4 | 4 |  | 4 | testbench |
-| grant delay | 9 cycles |  | 7 | 7 |  | 7 | testbench |
-| DRC, LVS | no class beyond a stock block's | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | sign-off |
-| line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
-| mutants caught, all and control | 85%, 70% | 100%, 90% | 97%, 85% | 97%, 85% | 100%, 90% | 97%, 85% | sign-off |
-| placed instances | 19,307 and 29,415 planned | 19,307 | 29,415 | 29,465 | 19,637 | 29,933 | sign-off |
-| ECO: cells added, removed, resized, moved | at most 50, 0, 0, 0 (own goals) |  |  | 50, 0, 0, 0 |  |  | sign-off |
-| ECO: nets routed again | at most 101 (own goal) |  |  | 101 |  |  | sign-off |
+| Target | Limit | Tile | Top, release 1.0 | Top, release 1.1 | Tile, 1 GHz | Top, 1 GHz | Tile with spares | Top, release 1.3 (metal) | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| setup slack, func, SS, 1.111 ns (1.000 ns in the 1 GHz grade) | at least 0 | +71.9 ps | +83.7 ps | +83.7 ps | +59.3 ps | +42.9 ps | +75.5 ps | +86.9 ps | sign-off |
+| hold slack, worst corner (FF) | at least 0 | +10.0 ps | +3.9 ps | +3.9 ps | +4.5 ps | +4.1 ps | +9.3 ps | +5.7 ps | sign-off |
+| setup slack, scan shift at 100 MHz, SS | at least 0 | +6,687 ps | +4,767 ps | +4,767 ps | +6,738 ps | +4,772 ps | +6,681 ps | +4,768 ps | sign-off |
+| port registers from the mean clock arrival | 30 ps | 10.3 ps | 14.2 ps | 14.2 ps | 9.1 ps | 27.2 ps | 13.9 ps | 9.1 ps | sign-off |
+| clock slew at TT | 60 ps | 38.1 ps | 35.4 ps | 35.4 ps | 32.6 ps | 31.0 ps | 41.7 ps | 35.1 ps | sign-off |
+| flat timing, tiles in the top, setup | at least 0 |  | +74.4 ps (func SS) | +74.4 ps (func SS) |  | +32.9 ps (func SS) |  | +76.5 ps (func SS) | own check |
+| flat timing, tiles in the top, hold | at least 0 |  | +7.1 ps (func FF); +14.0 TT, +20.0 SS | +7.1 ps (func FF); +14.0 TT, +20.0 SS |  | +7.5 ps (func FF); +12.2 TT, +23.4 SS |  | +2.1 ps (func FF); +13.8 TT, +23.0 SS | own check |
+| flat clock skew, all 54,214 registers |  |  | 33 ps SS, 21 ps FF | 33 ps SS, 21 ps FF |  | 46 ps SS |  | 39 ps SS, 26 ps FF | own check |
+| SLVT share of instances | 25% | 0.6% | 4.7% (1.3% of the block) | 4.7% (1.3% of the block) | 1.8% | 4.4% (2.2% of the block) | 1.4% | 4.2% (1.8% of the block) | own check |
+| tile outline, starting utilization | 2:1, 50% | 116.64 x 58.32 um, 49.8% |  |  | same outline |  | same outline |  | floorplan check |
+| die area | 6,803 um2 tile, 75,290 um2 top | 6,802 um2 | 75,286 um2 | 75,286 um2 | 6,802 um2 | 75,286 um2 | 6,802 um2 | 75,286 um2 | sign-off |
+| channels between tiles | 10 um |  | 8.1 um | 8.1 um |  | 8.1 um |  | 8.1 um | floorplan |
+| routing layers | M6, M7 | M6 | M7, supply M9 | M7, supply M9 | M6 | M7, supply M9 | M6 | M7, supply M9 | sign-off |
+| static drop at full load, sign-off's activity | 0.6% tile, 1.8% top | 0.19% | 0.65% | 0.65% | 0.24% | 0.74% | 0.24% | 0.66% | sign-off |
+| static drop at 1.25 times full load, tile added to top | 3% each rail |  | VDD 0.58%, VSS 0.58% at 68.2 mW | VDD 0.58%, VSS 0.58% at 68.3 mW |  | VDD 0.71%, VSS 0.70% at 78.0 mW |  | VDD 0.65%, VSS 0.64% at 68.5 mW | own check |
+| full-load power, SS |  |  | 54.59 mW (54.59 to 54.62 over seeds 1 to 3) | 54.60 mW (54.60 to 54.62) |  | 62.39 mW (62.32 to 62.40 over seeds 1 to 3) |  | 54.82 mW (54.82 to 54.84 over seeds 1 to 3) | own check |
+| idle power over full load | 15% |  | 4.5% (2.43 mW); 4.5% over seeds 1 to 3 | 4.5% (2.43 mW); 4.5% over seeds 1 to 3 |  | 4.7% (2.95 mW); 4.7% over seeds 1 to 3 |  | 5.0% (2.74 mW); 5.0% over seeds 1 to 3 | own check |
+| 25% load power over full load | 40% |  | 35.5% (19.39 mW); 35.5 to 36.0% over seeds 1 to 3 | 35.4% (19.35 mW); 35.4 to 36.0% over seeds 1 to 3 |  | 35.8% (22.36 mW); 35.8 to 36.3% over seeds 1 to 3 |  | 35.4% (19.40 mW); 35.4 to 36.0% over seeds 1 to 3 | own check |
+| link rate | at least 99% |  | 100% | 100% |  | 100% |  | 100% | testbench |
+| cut-through, west to east pins | 6 cycles |  | 4 | 4 |  | 4 |  | 4 | testbench |
+| grant delay | 9 cycles |  | 7 | 7 |  | 7 |  | 7 | testbench |
+| DRC, LVS | no class beyond a stock block's | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | sign-off |
+| line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
+| mutants caught, all and control | 85%, 70% | 100%, 90% | 97%, 85% | 97%, 85% | 100%, 90% | 97%, 85% | 100%, 90% | 97%, 85% | sign-off |
+| placed instances | 19,307 and 29,415 planned | 19,307 | 29,415 | 29,465 | 19,637 | 29,933 | 20,159, of them 936 spares | 31,019, of them 1,287 spares (72 in use) | sign-off |
+| ECO: cells added, removed, resized, moved | at most 50, 0, 0, 0 (own goals) |  |  | 50, 0, 0, 0 |  |  |  | 0, 0, 0, 0 (locked goals of 0) | sign-off |
+| ECO: nets routed again | at most 101 (own goal) |  |  | 101 |  |  |  | 138 (own goal 138) | sign-off |
 
 ## Building and testing
 
