@@ -160,9 +160,9 @@ $(METAL_DIR)/eqcheck/job.yaml: $(METAL_DIR)/eqcheck/in/final.v tools/metal.mk
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" > $@
 
-equivalence-metal: $(METAL_DIR)/eqcheck/job.yaml
+metal-equivalence: $(METAL_DIR)/eqcheck/job.yaml
 	cd $(EQ_DIR.metal) && $(EQCHECK) --config job.yaml
-.PHONY: equivalence-metal
+.PHONY: metal-equivalence
 
 # the band around the change: used spares in the first colour, their registers in the second
 $(METAL_DIR)/pictures/metal_band.png: $(METAL_DIR)/final.odb $(METAL_MAP)/map.json flow/metal/picture.tcl
