@@ -118,10 +118,22 @@ power at SS                  51.581 mW    51.557 mW    -0.024 mW
 The hold figure at TT moved to the APB block's input path ``apb_pwdata[9]`` to ``u_apb.wdata_q[9]``,
 which held +14.1 ps in the base: the capture clock arrives 0.7 ps later, and the port budget's reference
 register changed. The shift-mode setup figures stay on ``u_apb.apb_prdata[8]`` to its port. The routed
-wire added is 1,472 um against the 1,846 um planned. Every path through a touched net has at least
-+715 ps of setup and +52.3 ps of hold at every corner in both modes (``make metal-touched``). The
+wire added is 1,472 um against the 1,846 um planned. The paths through the touched nets, from the flow's
+reports (``make metal-touched``), keep wide margins in both modes at every corner. The worst hold path
+through them runs through ``spare_79_and2_1_y`` in every case. The
 flow's own equivalence proved the routed metal top equal to the patched RTL, and the sign-off's
 equivalence, testbench and gate simulation passed on it.
+
+=====  ======  =================================  ================================
+Mode   Corner  Worst setup through a touched net  Worst hold through a touched net
+=====  ======  =================================  ================================
+func   SS      +715.0 ps (``u_apb._0359_``)       +123.8 ps
+func   TT      +848.5 ps (``u_apb._0359_``)       +78.4 ps
+func   FF      +922.2 ps (``u_apb._0359_``)       +52.3 ps
+shift  SS      +9,304.5 ps                        +123.8 ps
+shift  TT      +9,522.5 ps                        +78.4 ps
+shift  FF      +9,643.7 ps                        +52.3 ps
+=====  ======  =================================  ================================
 
 .. image:: pictures/metal-band.png
 
@@ -159,6 +171,129 @@ mW (5.0%). The spares' own leakage is 0.085 mW at SS (0.072 mW in the eight tile
 band). The rest comes from the base's own layout, placed, repaired and clocked again; it was not broken down by unit against release 1.1. The flat hold margin at FF is 2.1
 ps, on ``ig_req[565]`` into ``u_matcher.request_q[565]``, against 7.1 ps in release 1.1. The sign-off
 holds that path by 5.7 ps at the top alone.
+
+Against release 1.1
+-------------------
+
+The metal top carries release 1.1's function on a layout of its own, so its figures differ from those
+of release 1.1's top wherever the layout enters:
+
+=============================  ======================  ======================
+Figure                         Release 1.1's top       Metal top
+=============================  ======================  ======================
+setup slack, func, SS          +83.7 ps                +86.9 ps
+hold slack, worst (FF)         +3.9 ps                 +5.7 ps
+setup slack, shift, SS         +4,767 ps               +4,768 ps
+placed instances               29,465                  31,019 (1,287 spares)
+cell area                      3,695.3 um2             3,842.1 um2
+wire length                    281,932 um              283,861 um
+sign-off power at SS           51.21 mW                51.56 mW
+drop at full load, sign-off    0.65%                   0.66%
+full load, own check           54.60 mW                54.82 mW
+idle over full load            4.5%                    5.0%
+25% load over full load        35.4%                   35.4%
+drop at 1.25 times full load   0.58%, 0.58%            0.65%, 0.64%
+SLVT share of the top          4.7%                    4.2%
+=============================  ======================  ======================
+
+The clusters are fixed before detailed placement, so the base's logic was legalized, buffered, clocked
+and repaired again around them: its slack, hold and SLVT share follow that new layout. The spares add
+cells, area and leakage (0.085 mW at SS in all), and the change adds 1,472 um of wire. The testbench
+figures, coverage and mutants equal release 1.1's.
+
+``make spares-changes`` compares the hand-off views with release 1.1's. Both LEF files are equal, so the
+tile's and the top's pins, their order and the outlines are release 1.1's, and so are the tile's
+constraints. The GDS, netlists, parasitics and Liberty differ, as a new layout's do. The tile's netlist
+has 1,058 instances that release 1.0's tile lacks (936 of them spares) and lacks 206 of its instances,
+and most pins of both levels' Liberty carry other values (419 of 492 in the tile's slow view, 3,023 of
+3,263 in the top's). The top's written constraints name its own instances and differ in 6,519 of 10,054
+lines. The comparisons are in ``build/spares/tile/reports/handoff_changes.rst`` and
+``build/spares/metal/reports/handoff_changes.rst``.
+
+Spares used
+-----------
+
+The mapping's list (``build/spares/metal/map/report.txt``). The wire of a gate is the Manhattan length
+from the old data net's driver through its spares to the register, and that of a buffer from the
+reset inverse's driver to the buffer. A NAND2 and INV pair shares one figure, 10 um of which is the
+mapping's allowance for the second gate.
+
+====================  =====  =======  ========================  ========
+Spare                 Class  Cluster  Serves                    Wire, um
+====================  =====  =======  ========================  ========
+``spare_61_buf_0``    buf    61       ``u_apb._0359_``          19.22
+``spare_62_buf_0``    buf    62       ``u_apb._0359_``          14.63
+``spare_87_buf_0``    buf    87       ``u_apb._0359_``          30.24
+``spare_88_buf_0``    buf    88       ``u_apb._0359_``          15.28
+``spare_70_or2_0``    or2    70       ``u_apb.apb_prdata[8]``   9.1
+``spare_70_and2_1``   and2   70       ``u_apb.in_enable[0]``    6.21
+``spare_61_nand2_1``  nand2  61       ``u_apb.in_enable[10]``   37.92
+``spare_61_inv_0``    inv    61       ``u_apb.in_enable[10]``   37.92
+``spare_79_nand2_1``  nand2  79       ``u_apb.in_enable[11]``   18.96
+``spare_79_inv_0``    inv    79       ``u_apb.in_enable[11]``   18.96
+``spare_79_and2_1``   and2   79       ``u_apb.in_enable[12]``   6.43
+``spare_97_and2_0``   and2   97       ``u_apb.in_enable[13]``   38.39
+``spare_61_and2_0``   and2   61       ``u_apb.in_enable[14]``   22.63
+``spare_79_and2_0``   and2   79       ``u_apb.in_enable[15]``   5.78
+``spare_89_and2_1``   and2   89       ``u_apb.in_enable[16]``   40.01
+``spare_71_nand2_1``  nand2  71       ``u_apb.in_enable[17]``   34.03
+``spare_71_inv_1``    inv    71       ``u_apb.in_enable[17]``   34.03
+``spare_80_nand2_0``  nand2  80       ``u_apb.in_enable[18]``   23.12
+``spare_80_inv_0``    inv    80       ``u_apb.in_enable[18]``   23.12
+``spare_80_nand2_1``  nand2  80       ``u_apb.in_enable[19]``   23.93
+``spare_80_inv_1``    inv    80       ``u_apb.in_enable[19]``   23.93
+``spare_88_nand2_1``  nand2  88       ``u_apb.in_enable[1]``    31.11
+``spare_88_inv_0``    inv    88       ``u_apb.in_enable[1]``    31.11
+``spare_88_and2_1``   and2   88       ``u_apb.in_enable[20]``   19.82
+``spare_80_and2_0``   and2   80       ``u_apb.in_enable[21]``   11.72
+``spare_62_and2_1``   and2   62       ``u_apb.in_enable[22]``   32.62
+``spare_62_and2_0``   and2   62       ``u_apb.in_enable[23]``   29.48
+``spare_69_nand2_0``  nand2  69       ``u_apb.in_enable[2]``    40.51
+``spare_69_inv_1``    inv    69       ``u_apb.in_enable[2]``    40.51
+``spare_70_nand2_1``  nand2  70       ``u_apb.in_enable[3]``    16.53
+``spare_70_inv_0``    inv    70       ``u_apb.in_enable[3]``    16.53
+``spare_88_and2_0``   and2   88       ``u_apb.in_enable[4]``    20.63
+``spare_97_nand2_1``  nand2  97       ``u_apb.in_enable[5]``    57.95
+``spare_97_inv_0``    inv    97       ``u_apb.in_enable[5]``    57.95
+``spare_88_nand2_0``  nand2  88       ``u_apb.in_enable[6]``    32.73
+``spare_88_inv_1``    inv    88       ``u_apb.in_enable[6]``    32.73
+``spare_52_nand2_0``  nand2  52       ``u_apb.in_enable[7]``    49.64
+``spare_52_inv_1``    inv    52       ``u_apb.in_enable[7]``    49.64
+``spare_69_and2_1``   and2   69       ``u_apb.in_enable[8]``    18.58
+``spare_78_and2_1``   and2   78       ``u_apb.in_enable[9]``    41.26
+``spare_70_and2_0``   and2   70       ``u_apb.out_enable[0]``   4.21
+``spare_61_nand2_0``  nand2  61       ``u_apb.out_enable[10]``  40.89
+``spare_61_inv_1``    inv    61       ``u_apb.out_enable[10]``  40.89
+``spare_79_nand2_0``  nand2  79       ``u_apb.out_enable[11]``  21.29
+``spare_79_inv_1``    inv    79       ``u_apb.out_enable[11]``  21.29
+``spare_97_and2_1``   and2   97       ``u_apb.out_enable[12]``  36.83
+``spare_87_and2_1``   and2   87       ``u_apb.out_enable[13]``  40.18
+``spare_69_nand2_1``  nand2  69       ``u_apb.out_enable[14]``  37.49
+``spare_69_inv_0``    inv    69       ``u_apb.out_enable[14]``  37.49
+``spare_61_and2_1``   and2   61       ``u_apb.out_enable[15]``  20.11
+``spare_62_nand2_1``  nand2  62       ``u_apb.out_enable[16]``  46.83
+``spare_62_inv_1``    inv    62       ``u_apb.out_enable[16]``  46.83
+``spare_52_and2_1``   and2   52       ``u_apb.out_enable[17]``  37.04
+``spare_89_and2_0``   and2   89       ``u_apb.out_enable[18]``  38.12
+``spare_71_and2_1``   and2   71       ``u_apb.out_enable[19]``  21.06
+``spare_98_and2_0``   and2   98       ``u_apb.out_enable[1]``   51.73
+``spare_62_nand2_0``  nand2  62       ``u_apb.out_enable[20]``  45.75
+``spare_62_inv_0``    inv    62       ``u_apb.out_enable[20]``  45.75
+``spare_80_and2_1``   and2   80       ``u_apb.out_enable[21]``  12.85
+``spare_71_nand2_0``  nand2  71       ``u_apb.out_enable[22]``  30.09
+``spare_71_inv_0``    inv    71       ``u_apb.out_enable[22]``  30.09
+``spare_71_and2_0``   and2   71       ``u_apb.out_enable[23]``  18.9
+``spare_51_and2_1``   and2   51       ``u_apb.out_enable[2]``   56.92
+``spare_52_and2_0``   and2   52       ``u_apb.out_enable[3]``   37.37
+``spare_52_nand2_1``  nand2  52       ``u_apb.out_enable[4]``   48.99
+``spare_52_inv_0``    inv    52       ``u_apb.out_enable[4]``   48.99
+``spare_78_and2_0``   and2   78       ``u_apb.out_enable[5]``   45.47
+``spare_98_and2_1``   and2   98       ``u_apb.out_enable[6]``   55.51
+``spare_70_nand2_0``  nand2  70       ``u_apb.out_enable[7]``   17.45
+``spare_70_inv_1``    inv    70       ``u_apb.out_enable[7]``   17.45
+``spare_69_and2_0``   and2   69       ``u_apb.out_enable[8]``   20.14
+``spare_87_and2_0``   and2   87       ``u_apb.out_enable[9]``   43.9
+====================  =====  =======  ========================  ========
 
 Not run
 -------
