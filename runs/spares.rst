@@ -295,8 +295,23 @@ Spare                 Class  Cluster  Serves                    Wire, um
 ``spare_87_and2_0``   and2   87       ``u_apb.out_enable[9]``   43.9
 ====================  =====  =======  ========================  ========
 
+Earlier releases
+----------------
+
+With the spare stage and the changed chain report in the tree, make rebuilt release 1.0, release 1.1's
+ECO and both levels of the 1 GHz grade on release 1.2.1's build. Only the two tiles' final stages ran
+again, and the routed databases, DEFs, netlists and parasitics of every earlier level, the tile's GDS and
+the grade tile's chain report kept their checksums.
+
+Release bars
+------------
+
+``signoff run --release`` ran on this build for ``xbar_tile_spares`` (SIGNOFF PASS, 28 passed) and
+``xbar_core_metal`` (SIGNOFF PASS, 31 passed), each with a folder of its own. They are trial runs: the
+release is judged on the clean build.
+
 Not run
 -------
 
-The clean ``make signoff`` of all eight configurations and ``signoff run --release`` of
-``xbar_tile_spares`` and ``xbar_core_metal`` were not run on this build.
+The clean ``make signoff`` of all eight configurations from an empty ``build/`` has not run, so release
+1.3 is not yet signed off, and the release runs above are to be repeated on that build.

@@ -33,9 +33,10 @@ one added spare stage, and makes release 1.1's change on the routed base in the 
 alone: 72 spares in 15 clusters take the change's gates, and no cell is added, removed, resized or
 moved. Its three configurations, `xbar_tile_spares`, `xbar_core_spares` and `xbar_core_metal`, each gave
 SIGNOFF PASS in a run of its own on one build, and the own checks passed on the metal top with its tiles
-(run records, Base with spare cells and the metal-only change). The clean `make signoff` of all eight
-configurations and the release runs of `xbar_tile_spares` and `xbar_core_metal` have not run, and
-release 1.3 is signed off only once they pass. Its views are in `build/spares/tile/handoff/` and
+(run records, Base with spare cells and the metal-only change). `signoff run --release` passed for
+`xbar_tile_spares` and `xbar_core_metal` on the same build, as a trial. The clean `make signoff` of all
+eight configurations has not run, and release 1.3 is signed off only once it passes and the release
+runs pass on its build. Its views are in `build/spares/tile/handoff/` and
 `build/spares/metal/handoff/`, with pins and outline equal to release 1.1's.
 
 Release 1.2.1 is commit `01b29ec`, and every level of it is signed off. `make signoff` from an empty
