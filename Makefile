@@ -184,7 +184,7 @@ metal-map-bad:
 .PHONY: spares spares-tile spares-core metal metal-map-bad
 
 # release 1.3's hand-off views against release 1.1's, whose tile is release 1.0's
-spares-changes:
+spares-changes: handoff-tile handoff-eco
 	@$(PYTHON) scripts/compare_handoff.py --level xbar_tile --name xbar_tile --against "release 1.1" \
 	  --released $(TILE_HANDOFF) --changed $(SPARES_BUILD)/tile/handoff --out $(SPARES_BUILD)/tile/reports/handoff_changes.rst
 	@$(PYTHON) scripts/compare_handoff.py --level xbar_core --name xbar_core_metal --against "release 1.1" \

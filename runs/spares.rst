@@ -303,6 +303,11 @@ ECO and both levels of the 1 GHz grade on release 1.2.1's build. Only the two ti
 again, and the routed databases, DEFs, netlists and parasitics of every earlier level, the tile's GDS and
 the grade tile's chain report kept their checksums.
 
+``make spares`` then ran in a fresh clone with an empty ``build/`` and 8 layout threads. It gave the
+same DEFs and netlists of the tile with spares, the base top and the metal top, the same parasitics of
+the metal top and the same spare mapping, byte for byte, in 9 minutes. It stopped at the comparison of
+the views, which needs release 1.0's and release 1.1's views; that target now builds them first.
+
 Release bars
 ------------
 
