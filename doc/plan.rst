@@ -1405,7 +1405,10 @@ cluster     13     149.2        128.9
 A tile's spares therefore leak 10.7 uW, the band's 14.8 uW, and the top with its eight tiles 100.7 uW,
 by the mean figures. Added to the idle power of `Figures`_ (2.434 mW) this estimate moves the idle
 ratio from 4.5% to 4.6%. The power, drop and SLVT figures of release 1.3 are those that its own checks
-measure on the metal top with its tiles.
+measure on the metal top with its tiles. There the spares leak 0.085 mW at SS, close to the tied-low
+estimate, and idle power is 5.0% of full load: the rest of the rise comes from the base's own layout,
+whose repairs and clock tree were built again around the clusters (run records, Base with spare cells and
+the metal-only change).
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
