@@ -59,6 +59,16 @@ release, 1 GHz              01b29ec  top    GDS, release PASS    +42.9     0    
 base with spares            fb372a5  tile   GDS, SIGNOFF PASS    +75.5     0       +9.3       0         0      3,986           `Base with spares`_
 base with spares            fb372a5  top    GDS, SIGNOFF PASS    +86.9     0       +5.7       0         0      3,842           `Base with spares`_
 metal-only change           fb372a5  top    GDS, SIGNOFF PASS    +86.9     0       +5.7       0         0      3,842           `Base with spares`_
+clean build, recorded       329c28a  tile   GDS, SIGNOFF PASS    +71.9     0       +10.0      0         0      3,891           `Release 1.3`_
+clean build, recorded       329c28a  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,691           `Release 1.3`_
+clean build, ECO            329c28a  top    GDS, SIGNOFF PASS    +83.7     0       +3.9       0         0      3,695           `Release 1.3`_
+clean build, 1 GHz          329c28a  tile   GDS, SIGNOFF PASS    +59.3     0       +4.5       0         0      3,932           `Release 1.3`_
+clean build, 1 GHz          329c28a  top    GDS, SIGNOFF PASS    +42.9     0       +4.1       0         0      3,726           `Release 1.3`_
+clean build, spares         329c28a  tile   GDS, SIGNOFF PASS    +75.5     0       +9.3       0         0      3,986           `Release 1.3`_
+clean build, spares         329c28a  top    GDS, SIGNOFF PASS    +86.9     0       +5.7       0         0      3,842           `Release 1.3`_
+clean build, metal          329c28a  top    GDS, SIGNOFF PASS    +86.9     0       +5.7       0         0      3,842           `Release 1.3`_
+release, spares             329c28a  tile   GDS, release PASS    +75.5     0       +9.3       0         0      3,986           `Release 1.3`_
+release, metal              329c28a  top    GDS, release PASS    +86.9     0       +5.7       0         0      3,842           `Release 1.3`_
 ==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
 
 Runs of the testbench alone, which changed no layout, are recorded in `Testbench gaps closed`_.
@@ -74,3 +84,4 @@ Runs of the testbench alone, which changed no layout, are recorded in `Testbench
 .. _Release 1.2: release-1.2.rst
 .. _Release 1.2.1: release-1.2.1.rst
 .. _Base with spares: spares.rst
+.. _Release 1.3: release-1.3.rst

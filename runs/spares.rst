@@ -320,3 +320,5 @@ Not run
 
 The clean ``make signoff`` of all eight configurations from an empty ``build/`` has not run, so release
 1.3 is not yet signed off, and the release runs above are to be repeated on that build.
+They ran later at ``329c28a``: all eight configurations and both release runs gave SIGNOFF PASS, with
+every figure of this run reproduced (run records, Release 1.3).

@@ -27,19 +27,21 @@ in `doc/design_review.rst`. `runs/` holds the table of layout runs and their rec
 
 ## Status
 
-Release 1.3 is built but not yet signed off. It implements the 900 MHz core again on a base with spare
-cells, 72 clusters of 13 cells in each tile and 99 in the band, from release 1.0's RTL and scripts with
-one added spare stage, and makes release 1.1's change on the routed base in the metal and via layers
-alone: 72 spares in 15 clusters take the change's gates, and no cell is added, removed, resized or
-moved. Its three configurations, `xbar_tile_spares`, `xbar_core_spares` and `xbar_core_metal`, each gave
-SIGNOFF PASS in a run of its own on one build, and the own checks passed on the metal top with its tiles
-(run records, Base with spare cells and the metal-only change). `signoff run --release` passed for
-`xbar_tile_spares` and `xbar_core_metal` on the same build, as a trial. The clean `make signoff` of all
-eight configurations has not run, and release 1.3 is signed off only once it passes and the release
-runs pass on its build. Its views are in `build/spares/tile/handoff/` and
-`build/spares/metal/handoff/`, with pins and outline equal to release 1.1's.
+Release 1.3 is commit `329c28a`, and every level of it is signed off. It implements the 900 MHz core
+again on a base with spare cells, 72 clusters of 13 cells in each tile and 99 in the band, from release
+1.0's RTL and scripts with one added spare stage, and makes release 1.1's change on the routed base in the
+metal and via layers alone: 72 spares in 15 clusters take the change's gates, and no cell is added,
+removed, resized or moved. `make signoff` from an empty `build/` at that commit built every release and
+gave SIGNOFF PASS for all eight configurations: the tile, the release 1.0 top, the ECO's top, the 1 GHz
+grade's tile and top, the tile with spares (`xbar_tile_spares`), the base top (`xbar_core_spares`) and
+the metal top (`xbar_core_metal`). Every own check passed on the four tops with their tiles, and the
+routed netlists of the ECO's, the grade's and the metal top were proved equal to the patched RTL.
+`signoff run --release` passed for `xbar_tile_spares` and `xbar_core_metal` on the same build (run
+records, Release 1.3). The five earlier configurations' figures equal release 1.2.1's. Release 1.3's
+views are in `build/spares/tile/handoff/` and `build/spares/metal/handoff/`, with pins and outline equal
+to release 1.1's. The commits after `329c28a` change only documents and records.
 
-Release 1.2.1 is commit `01b29ec`, and every level of it is signed off. `make signoff` from an empty
+Release 1.2.1 is commit `01b29ec` and stays signed off. `make signoff` from an empty
 `build/` at that commit built release 1.0, the ECO of release 1.1 and both levels of the 1 GHz grade,
 and gave SIGNOFF PASS for all five configurations: the tile, the release 1.0 top, the ECO's top, and the
 grade's tile and top. Every own check passed on the three tops, and the grade's and the ECO's routed top
@@ -54,7 +56,7 @@ dense phase with one frame planned against the arbiters' pointers, which needs t
 every start. The layouts and every recorded sign-off figure are release 1.2's.
 
 Release 1.1 is commit `f380f8e` and stays signed off: its figures and those of release 1.0 came out
-equal in the release 1.2 and 1.2.1 builds. Release 1.1 resets the enables to 0 and reads `ID` as `0x5842_0118`, by
+equal in the release 1.2, 1.2.1 and 1.3 builds. Release 1.1 resets the enables to 0 and reads `ID` as `0x5842_0118`, by
 a patch of two RTL constants and a testbench patch in `eco/` that make applies to copies, and on the
 routed top of release 1.0 (commit `57e2786`) 48 AND2 gates, one OR2 and one buffer are added on fillers
 beside their registers. The hand-off views of the ECO's top are in `build/eco/handoff/`.
@@ -78,11 +80,14 @@ In the 1 GHz grade the tile has 19,637 placed cells and the top 29,933, 187,029 
 
 ## Targets and results
 
-Figures are from the clean build of release 1.2.1 at commit `01b29ec`: the whole sign-off runs (`make
+Figures are from the clean build of release 1.3 at commit `329c28a`: the whole sign-off runs (`make
 signoff`, which runs `signoff run signoff/NAME.toml --record`), the project's own checks of the same
-build, and the testbench's runs within the sign-off. Every figure equals the clean build of release 1.2
-at `4eb1512`, and those of the tile, the release 1.0 top and the release 1.1 top equal the clean builds
-of release 1.0 at `57e2786` and release 1.1 at `f380f8e`. The 1 GHz columns are the grade's, at 1.000 ns. The two columns of release 1.3 come from the runs of its own build (run records, Base with spare cells and the metal-only change), not from a clean build.
+build, and the testbench's runs within the sign-off. The five earlier configurations' figures equal the
+clean builds of release 1.2.1 at `01b29ec` and release 1.2 at `4eb1512`, and those of the tile, the
+release 1.0 top and the release 1.1 top equal the clean builds of release 1.0 at `57e2786` and release
+1.1 at `f380f8e`. The 1 GHz columns are the grade's, at 1.000 ns. The two columns of release 1.3 are the
+tile with spares and the metal top, whose figures equal the runs of their first build (run records, Base
+with spare cells and the metal-only change).
 
 | Target | Limit | Tile | Top, release 1.0 | Top, release 1.1 | Tile, 1 GHz | Top, 1 GHz | Tile with spares | Top, release 1.3 (metal) | Source |
 |---|---|---|---|---|---|---|---|---|---|
