@@ -71,7 +71,9 @@ states their differences from release 1.1's. The top's ports, pins, pin order an
 Still open are the testbench's listed misses: four mutant survivors at the top and two in the tile that
 no port shows, five of them caught by the own clock gate check (run records, Release 1.0, Open
 weaknesses, and Release 1.1). The power figures leave out glitch power, and the sign-off's DRC runs on a
-sample of windows.
+sample of windows. On the metal top of release 1.3 the flat hold margin at FF is 2.1 ps, against 7.1 ps
+on release 1.1's top, and its timing views are compared with release 1.1's rather than held to flat
+timing (run records, Release 1.3, Not run and Open weaknesses).
 
 The requirements' estimate of about 241,000 instances assumed 28,000 a tile. At the largest buffer
 depth (28 beats) a tile has 19,307 placed cells and the top 29,415, so the block has 183,871. The
