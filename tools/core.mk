@@ -11,6 +11,11 @@ GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 SPARE_STAGE ?=
 # the core clock's period in picoseconds, for the scripts that do not read the constraints
 CLOCK_PS ?= 1111
+# A layout for lower power takes a stage's script from flow/LEVEL/low_power/ where one is there, and
+# its views carry the suffix of the build.
+LOW_POWER ?=
+VIEW_SUFFIX ?= $(GRADE_SUFFIX)
+variant_script = $(firstword $(wildcard $(if $(LOW_POWER),flow/$(1)/low_power/$(2).tcl)) flow/$(1)/$(2).tcl)
 
 # The tiles are placed from their own abstract once it is written, and until then from a placeholder
 # of the tile's floorplan outline (or the planned one) with pins on the planned edges. Either is
@@ -105,7 +110,7 @@ corner_env = $(call layout_env,core) LIBS='$(LIBS.ss) $(MACRO_LIBS.core)' \
 
 define corner_stage_rules
 $(BUILD)/core/stamps/$(1).sum: $(CORNER_PREVIOUS.$(1)) $(MACRO_LIBS.core) $(TILE_LIB_FAST.core) $(TILE_INSERTION.core) FORCE
-	@$$(STAGE_HASH) $$@ $$< flow/core/$(1).tcl flow/core/corners.tcl flow/core/balance.tcl $$(SDC_FUNC.core) \
+	@$$(STAGE_HASH) $$@ $$< $(call variant_script,core,$(1)) flow/core/corners.tcl flow/core/balance.tcl $$(SDC_FUNC.core) \
 	  $(MACRO_LIBS.core) $(TILE_LIB_FAST.core) $(TILE_INSERTION.core) -- "$$(call layout_settings,core)" '$$(LIBS.ss)' '$$(LIBS.ff)'
 
 $(BUILD)/core/$(1).odb: $(BUILD)/core/stamps/$(1).sum
@@ -113,7 +118,7 @@ $(BUILD)/core/$(1).odb: $(BUILD)/core/stamps/$(1).sum
 	@echo "[core] $(1)"
 	@start=$$$$(date +%s); \
 	$$(corner_env) IN_FILE=$(CORNER_PREVIOUS.$(1)) OUT_DB=$$@ STAGE=$(1) \
-	  $$(LAYPNR) flow/core/$(1).tcl > $(BUILD)/core/logs/$(1).log 2>&1 \
+	  $$(LAYPNR) $(call variant_script,core,$(1)) > $(BUILD)/core/logs/$(1).log 2>&1 \
 	  || { tail -30 $(BUILD)/core/logs/$(1).log; exit 1; }; \
 	echo "[core] $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(BUILD)/core/logs/$(1).time
 
@@ -271,10 +276,9 @@ check-lef-core-bad: $(CORE_ABSTRACT)/xbar_core.lef $(BUILD)/core/final.def
 	@grep -q '^VIEWS FAIL .*VSS has no pin' $(VIEWS_CHECK)/bad_lef_verdict.txt
 .PHONY: check-lef-core check-lef-core-bad
 
-# hand-off views of the top
-# hand-off views of the top, named after the grade where one is built
+# hand-off views of the top, named after the grade or build where one is built
 HANDOFF.core := $(BUILD)/core/handoff
-HANDOFF_NAME.core := xbar_core$(GRADE_SUFFIX)
+HANDOFF_NAME.core := xbar_core$(VIEW_SUFFIX)
 HANDOFF_STEM.core := $(HANDOFF.core)/$(HANDOFF_NAME.core)
 $(HANDOFF_STEM.core).gds: $(BUILD)/core/final.gds
 $(HANDOFF_STEM.core).v: $(BUILD)/core/final.v

@@ -88,7 +88,8 @@ BLACKBOX_LIBS.core ?=
 
 FLOW_HELPERS := flow/common/open.tcl
 
-stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl flow/common/$(2).tcl) flow/$(1)/$(2).tcl)
+stage_script = $(firstword $(wildcard $(if $(LOW_POWER),flow/$(1)/low_power/$(2).tcl) flow/$(1)/$(2).tcl \
+  flow/common/$(2).tcl) flow/$(1)/$(2).tcl)
 previous_stage = $(PREVIOUS.$(1).$(2))
 $(foreach level,$(LEVELS),\
   $(eval previous := $(BUILD)/$(level)/synth.v)\
@@ -269,7 +270,7 @@ abstract-tile: $(TILE_ABSTRACT)/xbar_tile.lef $(TILE_ABSTRACT)/xbar_tile_ss.lib 
 # hand-off views of the tile: GDS, LEF, Liberty at each corner, netlist, parasitics and the constraints of
 # both modes
 TILE_HANDOFF := $(BUILD)/tile/handoff
-TILE_HANDOFF_NAME := xbar_tile$(GRADE_SUFFIX)
+TILE_HANDOFF_NAME := xbar_tile$(VIEW_SUFFIX)
 TILE_HANDOFF_VIEWS := $(addprefix $(TILE_ABSTRACT)/,xbar_tile.lef xbar_tile_ss.lib xbar_tile_tt.lib xbar_tile_ff.lib) \
   $(BUILD)/tile/final.gds $(basename $(TILE_ROUTED)).v $(basename $(TILE_ROUTED)).spef $(SDC_FUNC.tile) $(SDC_SHIFT.tile)
 
