@@ -18,6 +18,7 @@ include tools/drop.mk
 include tools/reports.mk
 include tools/eco.mk
 include tools/metal.mk
+include tools/breakdown.mk
 
 # the top's views against flat timing and its LEF against the layout, with the other own checks
 CHECK_TARGETS += compare-views check-lef-core
@@ -235,6 +236,36 @@ checks-metal: eco-sources
 equivalence-metal: eco-sources
 	$(SPARES_MAKE) metal-equivalence
 .PHONY: checks-metal equivalence-metal
+
+# Release 1.4: release 1.3's product laid out again for lower power at the same clock. Both levels are
+# built from the patched sources with the spare stage, in a folder of their own, and a stage takes its
+# script from flow/LEVEL/low_power/ where one is there. The top is made by a second make, as for the
+# release.
+LOW_POWER_BUILD := $(BUILD)/low_power
+LOW_POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(LOW_POWER_BUILD) SOURCE_ROOT=$(ECO_SOURCES)/ \
+  SPARE_STAGE=spares LOW_POWER=1 VIEW_SUFFIX=_low_power
+
+low-power: low-power-tile
+	$(MAKE) --no-print-directory low-power-core
+
+low-power-tile: eco-sources
+	$(LOW_POWER_MAKE) handoff-tile route-tile place-tile
+
+low-power-core: eco-sources
+	$(LOW_POWER_MAKE) handoff-core route-core place-core
+
+# the own checks on the low-power top with its tiles, from the patched bench, and the equivalence of
+# its routed top with the patched RTL
+LOW_POWER_CHECK_SETTINGS = SIM_RTL='$(addprefix $(ECO_SOURCES)/,$(SIM_RTL))' \
+  SIM_BENCH='$(addprefix $(ECO_SOURCES)/,$(SIM_BENCH))' IR_DIR.tile=$(BUILD)/signoff/xbar_tile_low_power/ir \
+  IR_DIR.core=$(BUILD)/signoff/xbar_core_low_power/ir DROP_LABEL=check-drop-low-power
+
+checks-low-power: eco-sources
+	$(LOW_POWER_MAKE) checks $(LOW_POWER_CHECK_SETTINGS)
+
+equivalence-low-power: eco-sources
+	$(LOW_POWER_MAKE) equivalence-core
+.PHONY: low-power low-power-tile low-power-core checks-low-power equivalence-low-power
 
 # every level from a clean checkout to GDS, the tile before the top and the top before its ECO, then
 # the own checks on both tops and the equivalence of the ECO's netlist with the patched RTL, then the
