@@ -208,6 +208,14 @@ $(eval $(call picture_rules,tile,rows,$(call placed_stage,tile)))
 $(eval $(call picture_rules,tile,clock,$(call last_stage,tile)))
 $(eval $(call picture_rules,tile,routing,$(call last_stage,tile)))
 $(eval $(call picture_rules,tile,layout,$(call last_stage,tile)))
+
+# the tile's clock gates (red) and tree buffers (blue) over its other routed cells, drawn by ImageMagick
+$(BUILD)/tile/pictures/tree.png: $(BUILD)/tile/$(call last_stage,tile).odb scripts/tree_picture.py
+	@mkdir -p $(BUILD)/tile/pictures
+	@echo "[tile] picture tree"
+	@$(PYTHON) scripts/tree_picture.py --def $(BUILD)/tile/$(call last_stage,tile).def $(addprefix --lef ,$(CELL_LEFS)) \
+	  --out $(BUILD)/tile/pictures/tree.mvg
+	@convert mvg:$(BUILD)/tile/pictures/tree.mvg $@
 $(eval $(call routed_report_rules,tile,func,$(SDC_FUNC.tile)))
 $(eval $(call routed_report_rules,tile,shift,$(SDC_SHIFT.tile)))
 
