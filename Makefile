@@ -27,7 +27,8 @@ CHECK_BAD_TARGETS += compare-views-bad check-lef-core-bad
 .PHONY: all check lock bench-check early-check flow-check gate-check-bad floorplan-check floorplan-check-bad signoff
 
 # Both levels to GDS, with the hand-off views of each, then the ECO of release 1.1 on the routed top,
-# then both levels of the 1 GHz grade. The top is made by a second make, which reads the tile's
+# then both levels of the 1 GHz grade, release 1.3's base with spares and its metal top, and release
+# 1.4's low-power layouts. The top is made by a second make, which reads the tile's
 # abstract once it exists instead of the placeholder views.
 all:
 	$(MAKE) --no-print-directory handoff-tile
@@ -36,6 +37,7 @@ all:
 	$(MAKE) --no-print-directory grade
 	$(MAKE) --no-print-directory grade-changes
 	$(MAKE) --no-print-directory spares
+	$(MAKE) --no-print-directory low-power
 
 # the checks of every landing
 check: lock bench-check idle-single-case idle-single-sweep idle-single-bad sim-clock-gates-four-state sim-clock-gates-bad \
@@ -46,13 +48,16 @@ lock:
 	$(SIGNOFF) lock
 
 # the testbench on the RTL, with its coverage and mutants, at both levels, and the patched bench on the
-# patched RTL of the ECO and of both levels of the 1 GHz grade
+# patched RTL of the ECO and of both levels of the 1 GHz grade. The low-power configurations are read
+# and their design files checked, since their top takes the ECO's design and bench.
 bench-check: eco-sources
 	$(SIGNOFF) run signoff/xbar_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_bench
 	$(SIGNOFF) run signoff/xbar_core.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_bench
 	$(SIGNOFF) run signoff/xbar_core_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_bench
 	$(SIGNOFF) run signoff/xbar_tile_1ghz.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_1ghz_bench
 	$(SIGNOFF) run signoff/xbar_core_1ghz.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_1ghz_bench
+	$(SIGNOFF) run signoff/xbar_tile_low_power.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_low_power_design
+	$(SIGNOFF) run signoff/xbar_core_low_power.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_low_power_design
 
 # the tile through placement, with the gate on constraints, macros and supplies, and the equivalence
 # of that netlist with the RTL
@@ -249,7 +254,8 @@ low-power: low-power-tile
 	$(MAKE) --no-print-directory low-power-core
 
 low-power-tile: eco-sources
-	$(LOW_POWER_MAKE) handoff-tile route-tile place-tile
+	$(LOW_POWER_MAKE) handoff-tile route-tile place-tile $(LOW_POWER_BUILD)/tile/pictures/tree.png
+	$(SPARES_MAKE) $(SPARES_BUILD)/tile/pictures/tree.png
 
 low-power-core: eco-sources
 	$(LOW_POWER_MAKE) handoff-core route-core place-core
@@ -266,6 +272,17 @@ checks-low-power: eco-sources
 equivalence-low-power: eco-sources
 	$(LOW_POWER_MAKE) equivalence-core
 .PHONY: low-power low-power-tile low-power-core checks-low-power equivalence-low-power
+
+# Every register of the low-power tile within 10 um of a whole spare cluster, as in release 1.3, on the
+# placed spare stage and on the routed tile, and the check failing on the tile with one cluster removed
+low-power-reach:
+	$(SPARE_REACH) --def $(LOW_POWER_BUILD)/tile/spares.def --out $(LOW_POWER_BUILD)/tile/reports/spare_reach.txt
+	$(SPARE_REACH) --def $(LOW_POWER_BUILD)/tile/final.def --out $(LOW_POWER_BUILD)/tile/reports/spare_reach_final.txt
+	sed -f $(SPARES_BAD_SED) $(LOW_POWER_BUILD)/tile/spares.def > $(LOW_POWER_BUILD)/tile/spares_bad.def
+	@! cmp -s $(LOW_POWER_BUILD)/tile/spares.def $(LOW_POWER_BUILD)/tile/spares_bad.def
+	! $(SPARE_REACH) --def $(LOW_POWER_BUILD)/tile/spares_bad.def --out $(LOW_POWER_BUILD)/tile/reports/spare_reach_bad.txt
+	@grep -q '^SPARES FAIL .*no whole cluster within 10.0 um' $(LOW_POWER_BUILD)/tile/reports/spare_reach_bad.txt
+.PHONY: low-power-reach
 
 # every level from a clean checkout to GDS, the tile before the top and the top before its ECO, then
 # the own checks on both tops and the equivalence of the ECO's netlist with the patched RTL, then the
@@ -287,6 +304,11 @@ signoff: all
 	$(SIGNOFF) run signoff/xbar_core_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks-metal || status=1; \
 	$(MAKE) --no-print-directory equivalence-metal || status=1; \
+	$(SIGNOFF) run signoff/xbar_tile_low_power.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/xbar_core_low_power.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-low-power || status=1; \
+	$(MAKE) --no-print-directory equivalence-low-power || status=1; \
+	$(MAKE) --no-print-directory low-power-reach || status=1; \
 	exit $$status
 
 # small copies of the layout pictures for the run records (ImageMagick), and the drop maps that
