@@ -320,7 +320,8 @@ RECORD_PICTURES := core-placement:core/pictures/core_placement.png:160 \
   tile-layout:tile/pictures/layout.png:700 eco-band:eco/pictures/eco_band.png:700 \
   grade-core-band-placement:1ghz/core/pictures/core_placement_band.png:700 \
   grade-tile-layout:1ghz/tile/pictures/layout.png:700 spares-tile:spares/tile/pictures/spares.png:700 \
-  spares-band:spares/core/pictures/spares.png:700 metal-band:spares/metal/pictures/metal_band.png:700
+  spares-band:spares/core/pictures/spares.png:700 metal-band:spares/metal/pictures/metal_band.png:700 \
+  spares-tile-tree:spares/tile/pictures/tree.png:700 low-power-tile-tree:low_power/tile/pictures/tree.png:700
 
 # the routed top with its tiles' layout, drawn from the merged GDS
 $(BUILD)/core/pictures/core_gds.png: $(BUILD)/core/final.gds scripts/gds_picture.py
@@ -331,10 +332,16 @@ $(GRADE_BUILD)/core/pictures/core_gds.png: $(GRADE_BUILD)/core/final.gds scripts
 	@mkdir -p $(@D)
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $< --out $@ --width 300 --height 1400
 
-record-pictures: $(BUILD)/core/pictures/core_gds.png $(BUILD)/eco/pictures/eco_band.png $(GRADE_BUILD)/core/pictures/core_gds.png
+$(LOW_POWER_BUILD)/core/pictures/core_gds.png: $(LOW_POWER_BUILD)/core/final.gds scripts/gds_picture.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $< --out $@ --width 300 --height 1400
+
+record-pictures: $(BUILD)/core/pictures/core_gds.png $(BUILD)/eco/pictures/eco_band.png $(GRADE_BUILD)/core/pictures/core_gds.png \
+  $(LOW_POWER_BUILD)/core/pictures/core_gds.png
 	@mkdir -p runs/pictures
 	cp $(BUILD)/core/pictures/core_gds.png runs/pictures/core-layout.png
 	cp $(GRADE_BUILD)/core/pictures/core_gds.png runs/pictures/grade-core-layout.png
+	cp $(LOW_POWER_BUILD)/core/pictures/core_gds.png runs/pictures/low-power-core-layout.png
 	@for entry in $(RECORD_PICTURES); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; source=$${rest%%:*}; width=$${rest##*:}; \
 	  convert $(BUILD)/$$source -resize $${width}x -colors 64 runs/pictures/$$name.png || exit 1; \
