@@ -303,3 +303,64 @@ spares are used in place, and that of the clock tree holds while no spare flip-f
 derivation on the base finds the same 49 registers, and the scan stitching runs before the spare stage.
 The review's estimate of spare leakage, about 75 nW a cluster, is half of the kit's Liberty figure of
 149 nW, which still leaves the idle ratio at about 4.6%.
+
+Release 1.4 lays release 1.3's product out again for lower power at the same clock. It was reviewed in
+the same way against the plan's section on power recovery, by one reviewer who worked the levers through
+the figures of releases 1.0 to 1.3, and gave rows 29 to 33. The locked goal of the tile was changed
+before release as row 30 asks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 9 30 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The tree was bounded only by the root gate's enable, skew and slew. The row gates' ``drain_start``
+       enables have about +72 ps at 1.111 ns, so 16 ps more delay from a row gate to its registers takes
+       the 5% placed margin, and 73 ps fails setup. The flat hold between tile and band registers is
+       +2.1 ps at FF, and a tile tree 25 ps longer at FF, matched by the band's trunk, fails it by 0.4 ps
+       under 5% derate.
+     - serious
+     - The tree's bounds are stated in numbers: about 16 ps below the row gates at SS, about 88 ps
+       below the root gate, and about 20 ps of tile insertion at FF unless the boundary hold is
+       recovered first. The row gates stay low, and the part of the tree above the gates is shortened.
+     - the row and root gate enable slacks and flat timing at every corner after each lever, in the run
+       records of release 1.4
+   * - 30
+     - The top's sign-off power is the band's 4.213 mW plus eight tiles. Tiles exactly 10% below
+       release 1.3 (5.325 mW) with the band unchanged give 46.81 mW, over the top's 46.40 mW. In the own
+       check the tiles carry 50.2 of 54.8 mW, so 10% on the tiles alone gives 49.8 mW against 49.34.
+     - serious
+     - The tile's goal is (46.40 - 4.213) / 8 = 5.27 mW, 10.9% below, and the band's clock trunk, port
+       buffers and repeaters are measured as levers too.
+     - the ``power_mw`` goals of ``xbar_tile_low_power`` and ``xbar_core_low_power``, and the power check
+   * - 31
+     - A logic lever would first downsize the APB block's drivers, which have nanoseconds of slack. They
+       set the slew reach of the ``apb_clk`` spares, one drive step down about halves it, and the quarter
+       of spare margin is gone at a 13% cut. The same clusters rule out a denser grid, and the reach
+       measured again had no pass criterion.
+     - serious
+     - The APB block keeps release 1.3's drives and threshold voltages. Release 1.3's criterion,
+       release 1.1's change within reach with a quarter of each class left, is the pass criterion.
+     - the spare reach check on the low-power top
+   * - 32
+     - The 25% load risk was stated the wrong way round. Savings in the part that runs at both loads
+       lower the ratio, savings that scale with load raise it to about 37% at the worst seed, and a saving
+       at full load alone puts the worst seed at 40.0%. The ratios were to be measured only after tree
+       changes.
+     - minor
+     - The risk is stated in its right direction, and both ratios are measured over three seeds after
+       every lever.
+     - the power check after each lever, in the run records of release 1.4
+   * - 33
+     - Both new configurations locked release 1.0's limits and a power goal with no ``[frozen]`` table,
+       so a top with two pins swapped on one side would pass sign-off and CI.
+     - minor
+     - The top's configuration has a ``[frozen]`` table against release 1.3's routed metal top that
+       keeps ports, pins, pin order and outline. It is kept out of the locked file because its start
+       follows the implementation.
+     - the ``frozen`` check of ``xbar_core_low_power``

@@ -1500,3 +1500,176 @@ hold, FF, both modes  +5.7 ps      ``ig_req[565]`` to ``u_matcher.request_q[565]
 
 The goals are in the metal top's sign-off configuration. The touched-path reports give setup and hold of
 every path through a changed net in both modes at SS, TT and FF.
+
+Power recovery
+--------------
+
+Release 1.4 is release 1.3's product, release 1.1's function on a base with spare cells, laid out again
+for lower power at 900 MHz. Its RTL, testbench, constraints, limits, floorplans, pins, spare plan and
+clocks are release 1.3's. It is synthesized from the patched copies of release 1.1's RTL, as the 1 GHz
+grade is, so ``ID`` reads ``0x5842_0118``. The tile is signed off as ``xbar_tile_low_power`` and the top
+as ``xbar_core_low_power``, each with release 1.0's limits and a power goal.
+
+=========================================  ===============  ==========
+Figure                                     Release 1.3      Goal
+=========================================  ===============  ==========
+own power check, full load, top and tiles  54.82 mW         49.34 mW
+idle and 25% load, of full load            5.0%, 36.0%      15%, 40%
+sign-off ``power_mw``, tile                5.918 mW         5.27 mW
+sign-off ``power_mw``, top                 51.557 mW        46.40 mW
+=========================================  ===============  ==========
+
+The top's sign-off figure is the band's own power plus eight times the tile's own run (the sign-off's
+``macro_power_mw``): 4.215 + 8 x 5.918 = 51.557 mW. With the band unchanged the tile must reach
+(46.40 - 4.213) / 8 = 5.27 mW, 10.9% below release 1.3, which is the tile's goal. A band that saves more
+eases the top but not the tile's goal.
+
+Where the power is
+~~~~~~~~~~~~~~~~~~
+
+The power check's runs on release 1.3's metal top were summed by class of cell (``make power-breakdown``,
+run record Power breakdown of release 1.3, which also lists the 100 nets and cells with the most power).
+Figures are in mW at SS, seed 1, tiles summed over all eight.
+
+==========================================  =========  =====  ========
+Class                                       Full load  Idle   25% load
+==========================================  =========  =====  ========
+tile clock, root gate and the tree above    2.016      0.082  2.016
+the gates (46 buffers a tile)
+tile row gates (24 a tile)                  1.163      0.067  0.501
+tile buffers below the row gates (348 a     14.886     0.142  4.080
+tile)
+tile entry and link gates (696 a tile)      3.503      0.520  1.373
+tile, other clock cells                     0.155      0.150  0.151
+tile registers, clock pins                  6.617      0.007  2.537
+tile registers, data pins and outputs       8.198      0.000  2.062
+tile hold buffers                           0.840      0.022  0.218
+tile setup repair buffers                   2.531      0.023  0.629
+tile port buffers                           0.655      0.015  0.169
+tile logic, spares and register leakage     9.706      0.399  2.758
+band clock trunk, trees and gates           0.840      0.545  0.834
+band registers, clock pins and data         1.335      0.412  1.181
+band port buffers                           1.159      0.010  0.292
+band slew, length, hold and setup repair    0.482      0.056  0.173
+band repeaters, logic, scan enable, spares  0.654      0.204  0.344
+APB block                                   0.082      0.082  0.082
+core                                        54.820     2.737  19.400
+==========================================  =========  =====  ========
+
+The tile's clock tree and gates take 21.7 mW, and 14.9 mW of it is in the buffers below the row gates,
+which run whenever a row drains, at nearly every cycle of full load. Their leaves are BUFx6f and
+larger. The switching of the tile's clock nets is 2.7 mW on wire and 7.3 mW on pins: each tile has 2,991
+fF of clock wire and 4,966 fF of clock pins, of which the 721 gates' clock pins, 2.1 fF each, are a
+third. The registers' clock pins take 6.6 mW, 44% of the tiles' register power. The hold buffers take
+0.84 mW, of which 0.10 mW is on scan paths, and the setup repair buffers mostly drive the crossbar's long
+input nets (28 pF of wire in all). The band's clock takes 0.84 mW, of which 0.16 mW is the trunk to the
+tiles.
+
+The sign-off's own figures by kind, from its runs on release 1.3:
+
+============================  ===========  ===============
+Figure, mW                    Tile         Top, own cells
+============================  ===========  ===============
+internal                      3.387        2.245
+switching                     2.392        1.706
+leakage                       0.138        0.263
+clock                         2.588        0.833
+sequential                    1.794        1.343
+combinational                 1.536        2.039
+macro (eight tiles)                        47.342
+total (``power_mw``)          5.918        51.557
+============================  ===========  ===============
+
+Bounds of the tile's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four bounds hold the tile's tree. Each is measured after every lever.
+
+- The row gates' enables from ``drain_start`` have +72.1 ps at SS in the routed tile of release 1.3
+  (the sign-off's worst setup path, +75.5 ps). The placed margin of 5% is 56 ps, so the delay from a row
+  gate to its registers may grow by about 16 ps.
+- The root gate's enable from ``clk_en`` has +106.8 ps at SS. It may lose about 50 ps.
+- The flat hold at the tile-to-band boundary is +2.1 ps at FF on release 1.3's metal top. The band's
+  trunk is balanced to the tile's insertion, and with 5% derate on both unshared branches each picosecond
+  of matched growth at FF costs about 0.1 ps of hold, so the tile's insertion may grow by about 20 ps at
+  FF. A tile whose insertion shrinks costs no hold.
+- The sign-off's clock slew limit is 60 ps at TT (41.7 ps on release 1.3's tile), and its port skew
+  limit is 55.6 ps (13.9 ps at SS).
+
+Levers
+~~~~~~
+
+Each lever was judged on the earliest database that shows it, the tile's tree stage, with the timer's
+power on the power check's full-load activity of one tile (estimates marked), and the chosen ones again
+on the routed layouts with the power check itself. Savings are for the whole core unless marked.
+
+=====================================  ===============  ==============  ===========================  =====================
+Lever                                  Full load        25% load        Cost                         Bound
+=====================================  ===============  ==============  ===========================  =====================
+tree skew limit 35 ps, not 25 ps       -3.8 mW (est.)   -1.1 mW (est.)  110 fewer buffers a tile,    port skew, hold
+                                                                        insertion 40 ps shorter
+gates out of SLVT after the tree       -0.4 mW (est.)   -0.2 mW (est.)  row branches move by a few   row gate enable
+                                                                        ps
+leaves below the row gates as BUFx4    -1.2 mW (est.)   -0.4 mW (est.)  row gate enable -24 ps       row gate enable
+no hold buffer on the enable port      none             none            hold mended on the register  hold of the branches
+nets                                                                    branches, +21 ps on the row
+                                                                        gate enable
+BUFx6f between the root gate and the    -0.1 mW          -0.1 mW         root gate enable -11 ps,     port skew (fails the
+other gates                                                             port skew 45 to 52 ps        margin)
+band tree slew aim 55 ps, not 37.5 ps  +0.02 mW         +0.02 mW        98 band buffers for 142,     flat hold (fails)
+                                                                        flat hold -0.4 ps at FF
+RVT tree and gates                     -5.3 mW (est.)   -1.5 mW (est.)  insertion +75 ps at SS, row  row and root gate
+                                                                        gate enable -39 ps, root     enables (fails)
+                                                                        -57 ps
+double-spaced clock nets at every      -0.1 mW (est.)   none            wiring room                  routing
+level
+gates at the middle of their loads     none (est.)      none            legalizer moves              none
+slew aim 65 to 70 ps                   +0.2 to +0.8 mW  more            more buffers, slower edges   clock slew
+                                       (est.)                           at the gates
+=====================================  ===============  ==============  ===========================  =====================
+
+The first four are taken. Smaller buffers above the gates saved 0.14 mW in the power check but left the
+tile's port skew 3 ps inside its limit. A slower slew aim in the band's tree took 44 of its 142 buffers
+away but let the band's registers spread, raised their clock pins' power by more than it saved, and
+failed flat hold by 0.4 ps at FF. The RVT tree would give the most, but the slower gates and
+buffers below the row gates lengthen the row gate's branch by about twice its bound. Gates moved to the middle of their
+registers saved gate power that the tree builder then spent on buffers, and double spacing on the clock
+nets saved a tenth of a milliwatt per core for wiring room in a wire-bound tile. A higher slew aim makes
+the builder use more, smaller buffers and slows the edges at the gates, whose internal power rises.
+The APB block keeps release 1.3's drives and threshold voltages, because its drivers set the slew
+reach of the ``apb_clk`` spares.
+
+Savings in the part that runs at both loads, the tree above the row gates and leakage, lower the 25%
+load ratio. Savings that scale with load, below the row gates and in the data path, lower the 25% load
+figure by about a quarter as much as full load, so they raise the ratio, to about 37% at the worst seed
+for the whole 10%. A saving at full load alone would put the worst seed at 36.0 / 0.9 = 40.0%. Both
+ratios are measured over seeds 1 to 3 after every lever.
+
+Figures of the levers taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four levers taken give these figures on the low-power layouts (run records, Power recovery levers).
+They come from the power check, flat timing and single checks of the sign-off, not from the whole
+sign-off of a clean build.
+
+=======================================  ===============  ===============  ==============
+Figure                                   Release 1.3      Release 1.4      Limit or goal
+=======================================  ===============  ===============  ==============
+own power check, full load, seed 1       54.820 mW        49.015 mW        49.34 mW
+idle, of full load                       5.0%             4.5%             15%
+25% load, seeds 1 to 3                   35.4 to 36.0%    35.7 to 36.3%    40%
+tile's sign-off power                    5.918 mW         5.212 mW         5.27 mW
+tile's buffers below the row gates       14.894 mW        9.760 mW
+row gate enable, SS, routed tile         +72.1 ps         +63.6 ps         +56 ps placed
+root gate enable, SS, routed tile        +106.8 ps        +103.6 ps        about +56 ps
+tile port skew, SS                       13.9 ps          45.3 ps          55.6 ps
+tile clock slew, TT                      41.7 ps          50.5 ps          60 ps
+flat hold, FF                            +2.1 ps          +2.5 ps          0
+=======================================  ===============  ===============  ==============
+
+The band's power in the power check is within 0.02 mW of release 1.3's, so the whole saving is the
+tiles'. With the band at release 1.3's 4.215 mW, the top's
+sign-off figure comes to about 4.215 + 8 x 5.212 = 45.91 mW against its goal of 46.40 mW. The 25% load
+ratio rose by 0.3 points at the worst seed, as the risk above says, because most of the saving lies
+below the row gates and scales with load.
+

@@ -69,7 +69,15 @@ clean build, spares         329c28a  top    GDS, SIGNOFF PASS    +86.9     0    
 clean build, metal          329c28a  top    GDS, SIGNOFF PASS    +86.9     0       +5.7       0         0      3,842           `Release 1.3`_
 release, spares             329c28a  tile   GDS, release PASS    +75.5     0       +9.3       0         0      3,986           `Release 1.3`_
 release, metal              329c28a  top    GDS, release PASS    +86.9     0       +5.7       0         0      3,842           `Release 1.3`_
+low power, lever 1          (draft)  tile   GDS, flow report     +56.9     0       +9.3       n/a       n/a    n/a             `Power recovery levers`_
+low power, lever 2          7a13998  tile   GDS, single checks   +61.5     0       +8.9       0         n/a    3,964           `Power recovery levers`_
+low power, lever 2          7a13998  top    GDS, single checks   +135.3    0       +6.8       0         n/a    n/a             `Power recovery levers`_
+low power, lever 3          (draft)  tile   GDS, single checks   +55.2     0       +8.1       n/a       n/a    n/a             `Power recovery levers`_
+low power, band slew        (draft)  top    GDS, flat timing     +90.5     0       -0.4 flat  n/a       n/a    n/a             `Power recovery levers`_
 ==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
+
+The low-power rows come from single checks of the sign-off or, for lever 1, from the flow's routed
+report, and those marked (draft) ran from a tree script that was not committed, as their record says.
 
 Runs of the testbench alone, which changed no layout, are recorded in `Testbench gaps closed`_.
 
@@ -85,3 +93,4 @@ Runs of the testbench alone, which changed no layout, are recorded in `Testbench
 .. _Release 1.2.1: release-1.2.1.rst
 .. _Base with spares: spares.rst
 .. _Release 1.3: release-1.3.rst
+.. _Power recovery levers: power-recovery.rst

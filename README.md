@@ -27,6 +27,16 @@ in `doc/design_review.rst`. `runs/` holds the table of layout runs and their rec
 
 ## Status
 
+Release 1.4, release 1.3's product laid out again for lower power at 900 MHz, is in progress and is not
+signed off. Its tile (`xbar_tile_low_power`) and top (`xbar_core_low_power`) are built by `make low-power`
+in `build/low_power/` from the patched copies of release 1.1's RTL with release 1.3's constraints,
+floorplans and spare plan, and a clock tree of fewer and smaller buffers in the tile. On those layouts the own power check gives 49.02 mW at full load
+against 54.82 mW on release 1.3 (goal 49.34 mW), with the ratios within their limits over seeds 1 to 3,
+and the tile's sign-off power run gives 5.212 mW against 5.918 mW (goal 5.27 mW) (run records, Power
+recovery levers). No whole sign-off of either configuration and no clean build has run yet, and the
+spare reach of release 1.1's change at `apb_clk` is not yet measured on the low-power top, so release
+1.3 stays the release.
+
 Release 1.3 is commit `329c28a`, and every level of it is signed off. It implements the 900 MHz core
 again on a base with spare cells, 72 clusters of 13 cells in each tile and 99 in the band, from release
 1.0's RTL and scripts with one added spare stage, and makes release 1.1's change on the routed base in the
@@ -39,7 +49,8 @@ routed netlists of the ECO's, the grade's and the metal top were proved equal to
 `signoff run --release` passed for `xbar_tile_spares` and `xbar_core_metal` on the same build (run
 records, Release 1.3). The five earlier configurations' figures equal release 1.2.1's. Release 1.3's
 views are in `build/spares/tile/handoff/` and `build/spares/metal/handoff/`, with pins and outline equal
-to release 1.1's. The commits after `329c28a` change only documents and records.
+to release 1.1's. The commits after `329c28a` add release 1.4's build beside release 1.3's, whose
+stage inputs and databases they leave unchanged.
 
 Release 1.2.1 is commit `01b29ec` and stays signed off. `make signoff` from an empty
 `build/` at that commit built release 1.0, the ECO of release 1.1 and both levels of the 1 GHz grade,
@@ -129,9 +140,9 @@ Python 3. `build/` holds every result and is made anew by make.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: lock, testbench with coverage and mutants at both levels, `idle_single` on the patched RTL from its once-failing start, over 30 starts at each period and on a testbench copy that must fail, the clock gate check in the four-state simulator with its failing case, the tile through placement with its gate and equivalence check, early sign-off of both levels, the floorplan check with its failing case, the tile's spare reach with its failing case, the patched testbench on the patched RTL of the ECO and of both grade levels, and the ECO's patch derivation with its failing case |
-| `make` | both levels of release 1.0 from RTL to GDS, with the hand-off views in `build/tile/handoff/` and `build/core/handoff/`, then the ECO of release 1.1 on the routed top, with its views in `build/eco/handoff/`, then both levels of the 1 GHz grade in `build/1ghz/`, with their views and their differences from release 1.1's, then release 1.3's base with spare cells and its metal top in `build/spares/` |
-| `make signoff` | `make`, then the whole sign-off of the tile, the release 1.0 top and the ECO's top, the own checks on both tops, and the equivalence of the ECO's netlist with the patched RTL, then the same for both levels of the 1 GHz grade, and for the tile and top with spares and the metal top |
+| `make check` | the test command: lock, testbench with coverage and mutants at both levels, `idle_single` on the patched RTL from its once-failing start, over 30 starts at each period and on a testbench copy that must fail, the clock gate check in the four-state simulator with its failing case, the tile through placement with its gate and equivalence check, early sign-off of both levels, the floorplan check with its failing case, the tile's spare reach with its failing case, the patched testbench on the patched RTL of the ECO and of both grade levels, the low-power configurations read with their design files, and the ECO's patch derivation with its failing case |
+| `make` | both levels of release 1.0 from RTL to GDS, with the hand-off views in `build/tile/handoff/` and `build/core/handoff/`, then the ECO of release 1.1 on the routed top, with its views in `build/eco/handoff/`, then both levels of the 1 GHz grade in `build/1ghz/`, with their views and their differences from release 1.1's, then release 1.3's base with spare cells and its metal top in `build/spares/`, then release 1.4's low-power tile and top in `build/low_power/` |
+| `make signoff` | `make`, then the whole sign-off of the tile, the release 1.0 top and the ECO's top, the own checks on both tops, and the equivalence of the ECO's netlist with the patched RTL, then the same for both levels of the 1 GHz grade, and for the tile and top with spares and the metal top, then the sign-off, own checks, equivalence and the tile's spare reach of release 1.4's low-power tile and top |
 | `make grade`, `make checks-grade`, `make equivalence-grade`, `make vt-mix-grade` | the 1 GHz grade alone, its own checks, the equivalence of its routed top with the patched RTL, and its cells by unit and threshold voltage |
 | `make sim` | every testbench run in Verilator and in the four-state simulator |
 | `make idle-single-case`, `make idle-single-sweep`, `make idle-single-bad` | `idle_single` on the patched RTL from the third random start at 1.000 ns, from starts 1 to 30 at 1.111 ns and 1.000 ns (summary in `build/idle_single/sweep.txt`), and on a testbench copy whose planned frame cannot reach the third iteration, which must fail with the coverage message |
@@ -139,6 +150,8 @@ Python 3. `build/` holds every result and is made anew by make.
 | `make route-eco`, `make checks-eco` | the ECO alone, and the own checks on its layout |
 | `make spares`, `make checks-metal`, `make equivalence-metal` | release 1.3: the tile and top with spare cells in `build/spares/`, release 1.1's change made on that base from spares alone, with the views in `build/spares/*/handoff/`; the own checks on the metal top, and the equivalence of its routed netlist with the patched RTL |
 | `make spares-reach`, `make spares-reach-bad`, `make metal-map-bad`, `make spares-changes` | every register's distance to a whole spare cluster at both levels and the spares within reach of the change, the same check on a tile without one cluster, which must fail, the spare mapping with drivers that reach no spare, which must fail, and release 1.3's views against release 1.1's |
+| `make low-power`, `make checks-low-power`, `make equivalence-low-power`, `make low-power-reach` | release 1.4: the low-power tile and top in `build/low_power/`, their own checks, the equivalence of the routed top with the patched RTL, and the tile's spare reach with its failing case |
+| `make power-breakdown CHECKS_DIR=...` | the power check's runs of one build summed by class of cell, as in the run record Power breakdown of release 1.3 |
 | `make checks` | the own checks: four-state start, scan shift, flat timing, power ratios, Vt share and clock figures, drop maps, full-load drop at 1.25 times |
 | `make compare-views`, `make cell-kinds`, `make worst-paths` | the top's timing views against flat timing, the cells by kind, and the worst paths of each level |
 
