@@ -219,6 +219,16 @@ $(BUILD)/tile/pictures/tree.png: $(BUILD)/tile/$(call last_stage,tile).odb scrip
 $(eval $(call routed_report_rules,tile,func,$(SDC_FUNC.tile)))
 $(eval $(call routed_report_rules,tile,shift,$(SDC_SHIFT.tile)))
 
+# setup slack into the root gate's and the row gates' enables of the routed tile at each corner
+$(BUILD)/tile/reports/gate_enables.txt: $(BUILD)/tile/$(call last_stage,tile).odb flow/common/gate_enables.tcl
+	@echo "[tile] gate enables"
+	@$(call layout_env,tile) LIBS='$(LIBS.ss)' SDC=$(SDC_FUNC.tile) \
+	  $(call stage_corners,tile,$(call last_stage,tile)) CLOCK_TREE_BUILT=1 \
+	  IN_FILE=$(BUILD)/tile/$(call last_stage,tile).odb REPORT=$@ \
+	  $(LAYPNR) flow/common/gate_enables.tcl > $(BUILD)/tile/logs/gate_enables.log 2>&1 \
+	  || { tail -20 $(BUILD)/tile/logs/gate_enables.log; exit 1; }
+	@cat $@
+
 define level_targets
 floorplan-$(1): $(BUILD)/$(1)/pictures/floorplan.png
 place-$(1): $(BUILD)/$(1)/reports/place_func.txt $(BUILD)/$(1)/reports/place_shift.txt \
@@ -242,6 +252,7 @@ $(BUILD)/tile/final.gds: $(TILE_ROUTED) scripts/def_to_gds.py
 	  > $(BUILD)/tile/logs/gds.log 2>&1 || { tail -20 $(BUILD)/tile/logs/gds.log; exit 1; }
 
 route-tile: $(BUILD)/tile/final.gds $(BUILD)/tile/reports/routed_func.txt $(BUILD)/tile/reports/routed_shift.txt \
+  $(BUILD)/tile/reports/gate_enables.txt \
   $(BUILD)/tile/pictures/clock.png $(BUILD)/tile/pictures/routing.png $(BUILD)/tile/pictures/layout.png
 .PHONY: route-tile
 
