@@ -1659,6 +1659,7 @@ own power check, full load, seed 1       54.820 mW        49.015 mW        49.34
 idle, of full load                       5.0%             4.5%             15%
 25% load, seeds 1 to 3                   35.4 to 36.0%    35.7 to 36.3%    40%
 tile's sign-off power                    5.918 mW         5.212 mW         5.27 mW
+top's sign-off power                     51.557 mW        45.902 mW        46.40 mW
 tile's buffers below the row gates       14.894 mW        9.760 mW
 row gate enable, SS, routed tile         +72.1 ps         +63.6 ps         +56 ps placed
 root gate enable, SS, routed tile        +106.8 ps        +103.6 ps        about +56 ps
@@ -1668,8 +1669,8 @@ flat hold, FF                            +2.1 ps          +2.5 ps          0
 =======================================  ===============  ===============  ==============
 
 The band's power in the power check is within 0.02 mW of release 1.3's, so the whole saving is the
-tiles'. With the band at release 1.3's 4.215 mW, the top's
-sign-off figure comes to about 4.215 + 8 x 5.212 = 45.91 mW against its goal of 46.40 mW. The 25% load
+tiles'. The top's sign-off figure is its own 4.203 mW and eight tiles: 4.203 + 8 x 5.212 = 45.90 mW
+against its goal of 46.40 mW. The 25% load
 ratio rose by 0.3 points at the worst seed, as the risk above says, because most of the saving lies
 below the row gates and scales with load.
 

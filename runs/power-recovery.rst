@@ -193,9 +193,60 @@ The low-power top with its tiles, from the merged GDS of lever 2:
 
 .. image:: pictures/low-power-core-layout.png
 
+Whole sign-off of lever 2
+-------------------------
+
+Both configurations were then signed off whole on lever 2's layouts (``signoff run
+signoff/xbar_tile_low_power.toml --record`` and the same for ``xbar_core_low_power``, 8 and 10 threads),
+which also wrote their rows of ``runs/signoff.csv``. This was a build of the working tree, not the clean
+release build.
+
+::
+
+   SIGNOFF PASS xbar_tile_low_power: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS xbar_core_low_power: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's power is its own cells' 4.203 mW and eight tiles of 5.212 mW: 45.902 mW against the goal of
+46.40 mW and release 1.3's 51.557 mW. Its frozen check found no change in ports, pins, pin order or
+outline against release 1.3's metal top. The flow's equivalence checker proved the routed low-power top
+equal to the patched RTL (``make equivalence-low-power``), and the tile's spare reach passed on the
+placed and routed tile, worst register 9.342 um from a whole cluster, and failed on the tile with one
+cluster removed (``make low-power-reach``).
+
+Margins against release 1.3, from the sign-off runs of both builds (tiles ``xbar_tile_spares`` and
+``xbar_tile_low_power``, tops ``xbar_core_metal`` and ``xbar_core_low_power``), the power check's flat
+timing and the tile's gate enable report (``reports/gate_enables.txt``), in ps:
+
+=============================  ====================  ====================  ==========
+Margin                         Release 1.3           Release 1.4           Bar
+                               SS / TT / FF          SS / TT / FF
+=============================  ====================  ====================  ==========
+tile setup                     +75.5 / +159.6 /      +61.5 / +151.0 /      0
+                               +207.0                +202.0
+tile hold                      +26.8 / +15.3 / +9.3  +31.1 / +17.9 / +8.9  0
+tile port skew                 13.9 / 10.9 / 9.3     45.3 / 31.6 / 24.3    55.6
+tile clock slew, TT            41.7                  50.5                  60
+top setup                      +86.9 / +369.9 /      +135.3 / +361.8 /     0
+                               +408.8                +406.1
+top hold                       +23.0 / +12.7 / +5.7  +23.8 / +14.4 / +6.8  0
+top port skew                  9.1 / 6.3 / 6.3       22.2 / 16.6 / 12.2    55.6
+top clock slew, TT             35.1                  31.8                  60
+flat setup                     +76.5 / +368.7 /      +124.0 / +360.3 /     0
+                               +408.9                +402.1
+flat hold                      +23.0 / +13.8 / +2.1  +23.9 / +14.6 / +2.5   0
+row gate enable, setup         +72.1 / +158.0 /      +63.6 / +151.7 /      0
+                               +206.7                +200.8
+root gate enable, setup        +106.8 / +217.7 /     +103.6 / +214.4 /     0
+                               +277.1                +273.4
+=============================  ====================  ====================  ==========
+
+The tile's port skew is the margin spent most: the row registers now arrive later through the BUFx4
+leaves, the link registers do not, and 10 ps of the bar are left at SS.
+
 Not run
 -------
 
-Neither configuration was signed off whole on these layouts: routing, DRC, LVS, IR drop, equivalence,
-the bench on the netlists and the band's power were not run here. The own checks other than flat timing
-and power, the spare reach at the top, and the views against flat timing were not run on them.
+The clean build of all ten configurations and the release runs were not run. On the low-power top the
+four-state start, scan shift, drop at 1.25 times full load, SLVT share, IR maps and the views against
+flat timing were not run, nor the spare reach of release 1.1's change at ``apb_clk``, whose changed
+registers carry other names in a netlist synthesized from the patched RTL.

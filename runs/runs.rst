@@ -73,11 +73,14 @@ low power, lever 1          (draft)  tile   GDS, flow report     +56.9     0    
 low power, lever 2          7a13998  tile   GDS, single checks   +61.5     0       +8.9       0         n/a    3,964           `Power recovery levers`_
 low power, lever 2          7a13998  top    GDS, single checks   +135.3    0       +6.8       0         n/a    n/a             `Power recovery levers`_
 low power, lever 3          (draft)  tile   GDS, single checks   +55.2     0       +8.1       n/a       n/a    n/a             `Power recovery levers`_
+low power, lever 2          7a13998  tile   GDS, SIGNOFF PASS    +61.5     0       +8.9       0         0      3,964           `Power recovery levers`_
+low power, lever 2          7a13998  top    GDS, SIGNOFF PASS    +135.3    0       +6.8       0         0      3,821           `Power recovery levers`_
 low power, band slew        (draft)  top    GDS, flat timing     +90.5     0       -0.4 flat  n/a       n/a    n/a             `Power recovery levers`_
 ==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
 
-The low-power rows come from single checks of the sign-off or, for lever 1, from the flow's routed
-report, and those marked (draft) ran from a tree script that was not committed, as their record says.
+The low-power rows come from the sign-off, from single checks of it or, for lever 1, from the flow's
+routed report, and those marked (draft) ran from a tree script that was not committed, as their record
+says. The rows with SIGNOFF PASS are whole sign-off runs of a working build, not of the clean build.
 
 Runs of the testbench alone, which changed no layout, are recorded in `Testbench gaps closed`_.
 

@@ -56,6 +56,25 @@ xbar_core_eco,setup_slack_ns,0.083688
 xbar_core_eco,synth_cells,17268
 xbar_core_eco,timed_endpoints,21828
 xbar_core_eco,wire_length_um,281932
+xbar_core_low_power,bench_cut_through_cycles,4
+xbar_core_low_power,bench_cycles,1989
+xbar_core_low_power,bench_grant_delay_cycles,7
+xbar_core_low_power,bench_link_rate_pct,100
+xbar_core_low_power,bench_window_from_ns,353
+xbar_core_low_power,bench_window_to_ns,2132
+xbar_core_low_power,cell_area_um2,3820.7
+xbar_core_low_power,core_area_um2,75217.6
+xbar_core_low_power,die_area_um2,75286.5
+xbar_core_low_power,excepted_endpoints,452
+xbar_core_low_power,exceptions,26
+xbar_core_low_power,hold_slack_ns,0.006848
+xbar_core_low_power,max_delays_ns,11.111
+xbar_core_low_power,period_ns,1.111
+xbar_core_low_power,power_mw,45.9025
+xbar_core_low_power,setup_slack_ns,0.13526
+xbar_core_low_power,synth_cells,17268
+xbar_core_low_power,timed_endpoints,21828
+xbar_core_low_power,wire_length_um,281163
 xbar_core_metal,bench_cut_through_cycles,4
 xbar_core_metal,bench_cycles,1989
 xbar_core_metal,bench_grant_delay_cycles,7
@@ -130,6 +149,24 @@ xbar_tile_1ghz,setup_slack_ns,0.059333
 xbar_tile_1ghz,synth_cells,16870
 xbar_tile_1ghz,timed_endpoints,27182
 xbar_tile_1ghz,wire_length_um,168175
+xbar_tile_low_power,bench_cut_through_cycles,4
+xbar_tile_low_power,bench_cycles,1989
+xbar_tile_low_power,bench_grant_delay_cycles,7
+xbar_tile_low_power,bench_link_rate_pct,100
+xbar_tile_low_power,bench_window_from_ns,353
+xbar_tile_low_power,bench_window_to_ns,2132
+xbar_tile_low_power,cell_area_um2,3964.45
+xbar_tile_low_power,core_area_um2,6307.89
+xbar_tile_low_power,die_area_um2,6802.44
+xbar_tile_low_power,excepted_endpoints,0
+xbar_tile_low_power,exceptions,2
+xbar_tile_low_power,hold_slack_ns,0.00892
+xbar_tile_low_power,period_ns,1.111
+xbar_tile_low_power,power_mw,5.21243
+xbar_tile_low_power,setup_slack_ns,0.061531
+xbar_tile_low_power,synth_cells,16636
+xbar_tile_low_power,timed_endpoints,27182
+xbar_tile_low_power,wire_length_um,171048
 xbar_tile_spares,bench_cut_through_cycles,4
 xbar_tile_spares,bench_cycles,1973
 xbar_tile_spares,bench_grant_delay_cycles,7

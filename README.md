@@ -33,8 +33,10 @@ in `build/low_power/` from the patched copies of release 1.1's RTL with release 
 floorplans and spare plan, and a clock tree of fewer and smaller buffers in the tile. On those layouts the own power check gives 49.02 mW at full load
 against 54.82 mW on release 1.3 (goal 49.34 mW), with the ratios within their limits over seeds 1 to 3,
 and the tile's sign-off power run gives 5.212 mW against 5.918 mW (goal 5.27 mW) (run records, Power
-recovery levers). No whole sign-off of either configuration and no clean build has run yet, and the
-spare reach of release 1.1's change at `apb_clk` is not yet measured on the low-power top, so release
+recovery levers). A whole sign-off of each configuration on that working build gave SIGNOFF PASS, with
+the top at 45.90 mW against its goal of 46.40 mW and release 1.3's 51.56 mW. The clean build of all ten
+configurations, the release runs, several own checks on the low-power top, and the spare reach of
+release 1.1's change at `apb_clk` on it have not run yet, so release 1.4 is not signed off and release
 1.3 stays the release.
 
 Release 1.3 is commit `329c28a`, and every level of it is signed off. It implements the 900 MHz core
