@@ -18,9 +18,25 @@ if {$::env(VIEW) eq "flat"} {
   foreach block $blocks {
     read_spef -path [get_full_name $block] $::env(SPEF_BLOCK)
   }
-  with_output_to_variable annotation { report_parasitic_annotation }
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "parasitic annotation not reported"
+  }
+
+  # The open outputs of spare cells drive no net, so they have nothing to annotate. A listed pin
+  # counts as open only if the design finds it and it has no net.
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[string match "Found*partially*" $line]} {
+      set section partial
+    } elseif {[string match "Found*" $line]} {
+      set section unannotated
+    } elseif {$section eq "unannotated" && [regexp {(^|/)spare_[^/]+/[A-Z]+$} [string trim $line]]} {
+      set pin [get_pins -quiet [string trim $line]]
+      if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        incr unannotated -1
+      }
+    }
   }
   set nets [llength [get_nets -hierarchical *]]
   if {$unannotated > 0.01 * $nets} {
