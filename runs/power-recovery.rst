@@ -243,10 +243,29 @@ root gate enable, setup        +106.8 / +217.7 /     +103.6 / +214.4 /     0
 The tile's port skew is the margin spent most: the row registers now arrive later through the BUFx4
 leaves, the link registers do not, and 10 ps of the bar are left at SS.
 
+The other own checks on the low-power top with its tiles (``make checks-low-power``) passed on the same
+build:
+
+::
+
+   XSTATE PASS netlists: no control output or eg_data bit unknown after the resets, 4400 clk cycles in runs workload, resets
+   SCAN PASS tile: 4 chains shifted, 1596 to 1597 flip-flops, 6385 of 6385 scan flip-flops; 72 spare flip-flops off the chains
+   SCAN PASS core: 36 chains shifted, 239 to 1597 flip-flops, 54453 of 54453 scan flip-flops; 675 spare flip-flops off the chains
+   PHYSICAL PASS both-levels: SLVT 0.9% of 192772 instances with 8 tiles (limit 25%)
+   IR MAP PASS xbar_tile: VDD 1.13 mV (0.18%), VSS 0.91 mV (0.14%) over 207604 nodes
+   IR MAP PASS xbar_core: VDD 2.60 mV (0.41%), VSS 3.65 mV (0.58%) over 1125828 nodes
+   DROP PASS check-drop-low-power: VDD 3.45 mV (0.55%), VSS 3.19 mV (0.51%) at 61.27 mW, 1.25 x full load
+   VIEWS PASS 34 ports at SS, FF within 8.0 ps of flat timing
+
+The spare flip-flops are listed by name in ``build/low_power/checks/scan/``. The views comparison first
+failed on the low-power top with 8,172 of 191,078 nets without parasitics, the open outputs of the spare
+cells. It now leaves them out as flat timing does. No earlier top with spares had run it.
+
 Not run
 -------
 
-The clean build of all ten configurations and the release runs were not run. On the low-power top the
-four-state start, scan shift, drop at 1.25 times full load, SLVT share, IR maps and the views against
-flat timing were not run, nor the spare reach of release 1.1's change at ``apb_clk``, whose changed
-registers carry other names in a netlist synthesized from the patched RTL.
+The clean build of all ten configurations and the release runs were not run. The spare reach of release
+1.1's change at ``apb_clk`` was not measured on the low-power top. Its changed registers keep their names
+there, but the two side nets of the change, the APB reset's inverse and a term of the ``ID`` decode, are
+other nets in a netlist synthesized from the patched RTL, and they have to be found before the check
+can run with release 1.3's criterion.

@@ -35,9 +35,9 @@ against 54.82 mW on release 1.3 (goal 49.34 mW), with the ratios within their li
 and the tile's sign-off power run gives 5.212 mW against 5.918 mW (goal 5.27 mW) (run records, Power
 recovery levers). A whole sign-off of each configuration on that working build gave SIGNOFF PASS, with
 the top at 45.90 mW against its goal of 46.40 mW and release 1.3's 51.56 mW. The clean build of all ten
-configurations, the release runs, several own checks on the low-power top, and the spare reach of
-release 1.1's change at `apb_clk` on it have not run yet, so release 1.4 is not signed off and release
-1.3 stays the release.
+configurations, the release runs, and the spare reach of release 1.1's change at `apb_clk` on the
+low-power top have not run yet. The other own checks passed on the low-power top with its tiles. Release
+1.4 is therefore not signed off, and release 1.3 stays the release.
 
 Release 1.3 is commit `329c28a`, and every level of it is signed off. It implements the 900 MHz core
 again on a base with spare cells, 72 clusters of 13 cells in each tile and 99 in the band, from release
