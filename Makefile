@@ -282,7 +282,35 @@ low-power-reach:
 	@! cmp -s $(LOW_POWER_BUILD)/tile/spares.def $(LOW_POWER_BUILD)/tile/spares_bad.def
 	! $(SPARE_REACH) --def $(LOW_POWER_BUILD)/tile/spares_bad.def --out $(LOW_POWER_BUILD)/tile/reports/spare_reach_bad.txt
 	@grep -q '^SPARES FAIL .*no whole cluster within 10.0 um' $(LOW_POWER_BUILD)/tile/reports/spare_reach_bad.txt
-.PHONY: low-power-reach
+	$(MAKE) --no-print-directory low-power-reach-core
+
+# Release 1.1's change restated on the low-power top, which already holds it: the derivation from its
+# netlist back to release 1.0's RTL finds the same 49 registers and proves the existing nets that serve
+# as the change's side terms there, and the change keeps its own forms. Its spares must lie within the
+# drivers' slew reach with a quarter of each class left, as in release 1.3, and must not with a wire
+# capacitance that leaves about 1 um of reach.
+LOW_POWER_REACH := $(LOW_POWER_BUILD)/core/reach
+LOW_POWER_NEEDS = --patch $(LOW_POWER_REACH)/patch.json $(addprefix --liberty ,$(LIBS.ss)) \
+  --max-transition-ps 320 --input-slew-ps 320 --need and2=64 or2=2 buf=6
+
+low-power-reach-core:
+	@mkdir -p $(LOW_POWER_REACH)
+	$(PYTHON) scripts/eco_patch.py --released $(LOW_POWER_BUILD)/core/synth.v --patched $(BUILD)/core/synth.v \
+	  $(addprefix --lib ,$(LIBS.ss)) --scope u_apb. --json $(LOW_POWER_REACH)/derived.json \
+	  --tcl $(LOW_POWER_REACH)/derived.tcl --report $(LOW_POWER_REACH)/derived.txt
+	$(PYTHON) scripts/reach_patch.py --change $(SPARES_BUILD)/eco/patch/patch.json --derived $(LOW_POWER_REACH)/derived.json \
+	  --out $(LOW_POWER_REACH)/patch.json
+	@$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d["patches"] = d["patches"][1:]; \
+	  json.dump(d, open(sys.argv[2], "w"))' $(LOW_POWER_REACH)/derived.json $(LOW_POWER_REACH)/derived_short.json
+	! $(PYTHON) scripts/reach_patch.py --change $(SPARES_BUILD)/eco/patch/patch.json \
+	  --derived $(LOW_POWER_REACH)/derived_short.json --out $(LOW_POWER_REACH)/patch_bad.json > $(LOW_POWER_REACH)/bad.txt
+	@grep -q '^REACH PATCH FAIL: registers differ' $(LOW_POWER_REACH)/bad.txt
+	$(SPARE_REACH) --def $(LOW_POWER_BUILD)/core/final.def $(LOW_POWER_NEEDS) --wire-cap-ff-per-um 0.173 \
+	  --out $(LOW_POWER_BUILD)/core/reports/spare_reach.txt
+	! $(SPARE_REACH) --def $(LOW_POWER_BUILD)/core/final.def $(LOW_POWER_NEEDS) --wire-cap-ff-per-um 17 \
+	  --out $(LOW_POWER_BUILD)/core/reports/spare_reach_bad.txt > /dev/null
+	@grep -q '^SPARES FAIL 0 free and2 spares within reach' $(LOW_POWER_BUILD)/core/reports/spare_reach_bad.txt
+.PHONY: low-power-reach low-power-reach-core
 
 # every level from a clean checkout to GDS, the tile before the top and the top before its ECO, then
 # the own checks on both tops and the equivalence of the ECO's netlist with the patched RTL, then the
