@@ -1665,6 +1665,8 @@ row gate enable, SS, routed tile         +72.1 ps         +63.6 ps         +56 p
 root gate enable, SS, routed tile        +106.8 ps        +103.6 ps        about +56 ps
 tile port skew, SS                       13.9 ps          45.3 ps          55.6 ps
 tile clock slew, TT                      41.7 ps          50.5 ps          60 ps
+AND2 spares within reach of release      136              120              64
+1.1's change at ``apb_clk``
 flat hold, FF                            +2.1 ps          +2.5 ps          0
 =======================================  ===============  ===============  ==============
 
@@ -1673,4 +1675,9 @@ tiles'. The top's sign-off figure is its own 4.203 mW and eight tiles: 4.203 + 8
 against its goal of 46.40 mW. The 25% load
 ratio rose by 0.3 points at the worst seed, as the risk above says, because most of the saving lies
 below the row gates and scales with load.
+
+The low-power top's netlist already holds release 1.1's change, so the spare reach check restates the
+change there. The ECO derivation from that netlist back to release 1.0's RTL finds the same 49 registers
+and proves the existing nets that serve as its side terms, and the change keeps its own forms on them.
+Its drivers are cells of the patched RTL's logic, and the shortest reach falls from 102.2 to 97.9 um.
 

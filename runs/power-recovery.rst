@@ -261,11 +261,28 @@ The spare flip-flops are listed by name in ``build/low_power/checks/scan/``. The
 failed on the low-power top with 8,172 of 191,078 nets without parasitics, the open outputs of the spare
 cells. It now leaves them out as flat timing does. No earlier top with spares had run it.
 
+The spare reach of release 1.1's change at ``apb_clk`` needs the change's registers and side nets in
+the low-power top, whose netlist, synthesized from the patched RTL, already holds the change. The ECO
+derivation run from that netlist back to release 1.0's RTL (``make low-power-reach-core``) found the
+same 49 registers and proved two existing nets for the side terms, the APB reset synchronizer's output
+and a net of the ``ID`` decode. With release 1.1's forms on them, release 1.3's criterion holds:
+
+::
+
+   changed: 49 registers, 2 side nets, driver reach 97.9 to 359.6 um, shortest u_apb._1203_ (OAI22x1_ASAP7_75t_R) on u_apb._0694_
+   class  per_cluster  free  every_register  any_register  used  users  every_user  needed
+   and2             2   198             120           137     0     48         120      64
+   or2              1    99              60            69     0      2          68       2
+   buf              1    99              60            69     0      1          99       6
+   SPARES PASS worst register 9.396 um from a whole cluster, limit 10.0 um, every need within reach
+
+On release 1.3's base, 136 AND2 spares were within reach of every user, with the shortest reach 102.2 um
+from an INVx1. Here the drivers of the changed registers are OAI22x1 cells of the patched RTL's logic,
+whose reach is 97.9 um, and 120 remain, so the change keeps more than a quarter of the class. With a
+wire load that leaves 1 um of reach the check fails, and the restated change fails when one register is
+missing from the derivation.
+
 Not run
 -------
 
-The clean build of all ten configurations and the release runs were not run. The spare reach of release
-1.1's change at ``apb_clk`` was not measured on the low-power top. Its changed registers keep their names
-there, but the two side nets of the change, the APB reset's inverse and a term of the ``ID`` decode, are
-other nets in a netlist synthesized from the patched RTL, and they have to be found before the check
-can run with release 1.3's criterion.
+The clean build of all ten configurations and the release runs were not run.
