@@ -252,6 +252,7 @@ LOW_POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(LOW_POWER_BUILD) SOURCE_RO
 
 low-power: low-power-tile
 	$(MAKE) --no-print-directory low-power-core
+	$(MAKE) --no-print-directory low-power-changes
 
 low-power-tile: eco-sources
 	$(LOW_POWER_MAKE) handoff-tile route-tile place-tile $(LOW_POWER_BUILD)/tile/pictures/tree.png
@@ -272,6 +273,17 @@ checks-low-power: eco-sources
 equivalence-low-power: eco-sources
 	$(LOW_POWER_MAKE) equivalence-core
 .PHONY: low-power low-power-tile low-power-core checks-low-power equivalence-low-power
+
+# release 1.4's hand-off views against release 1.3's
+low-power-changes:
+	@$(PYTHON) scripts/compare_handoff.py --level xbar_tile --name xbar_tile_low_power --against "release 1.3" \
+	  --released $(SPARES_BUILD)/tile/handoff --changed $(LOW_POWER_BUILD)/tile/handoff \
+	  --out $(LOW_POWER_BUILD)/tile/reports/handoff_changes.rst
+	@$(PYTHON) scripts/compare_handoff.py --level xbar_core_metal --name xbar_core_low_power --against "release 1.3" \
+	  --released $(SPARES_BUILD)/metal/handoff --changed $(LOW_POWER_BUILD)/core/handoff \
+	  --out $(LOW_POWER_BUILD)/core/reports/handoff_changes.rst
+	@cat $(LOW_POWER_BUILD)/tile/reports/handoff_changes.rst $(LOW_POWER_BUILD)/core/reports/handoff_changes.rst
+.PHONY: low-power-changes
 
 # Every register of the low-power tile within 10 um of a whole spare cluster, as in release 1.3, on the
 # placed spare stage and on the routed tile, and the check failing on the tile with one cluster removed

@@ -503,6 +503,33 @@ chains are stitched again in the base's build. Their lengths are those of `Scan 
 inversions of the tile's chains are 1,596, 1,598, 1,616 and 1,597 by its stitching report. The spare
 flip-flops are on no chain.
 
+Views of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is not yet signed off, and release 1.3 stays the release until it is. ``make low-power``
+builds both levels again from the patched RTL of release 1.1 with release 1.3's constraints, floorplans
+and spare clusters, and a tile clock tree of fewer and smaller buffers. The function, ``ID``
+(``0x5842_0118``), the ports, the outline, the pins and their order, the bumps and the spare plan are
+release 1.3's, and both LEF files are equal to release 1.3's. A chip that takes release 1.4 reads:
+
+=========  ===================================  ============================================================
+Level      Folder                               Files
+=========  ===================================  ============================================================
+block      ``build/low_power/core/handoff``     ``xbar_core_low_power.{gds,lef,v,spef,func.sdc,shift.sdc}``,
+                                                ``xbar_core_low_power_{ss,tt,ff}.lib``
+tile       ``build/low_power/tile/handoff``     ``xbar_tile_low_power.{gds,lef,v,spef,func.sdc,shift.sdc}``,
+                                                ``xbar_tile_low_power_{ss,tt,ff}.lib``
+=========  ===================================  ============================================================
+
+The cells inside keep their module names, ``xbar_core`` and ``xbar_tile``. Against release 1.3 the
+block's standard-cell power at full load falls from 51.6 to 45.9 mW at SS in the sign-off's run, so a
+chip of four cores draws about 23 mW less. The Liberty views differ at most pins, because the block's
+clock arrives at the tiles' registers by another tree and the band's trunk is balanced to it again; the
+block's clock latency and its port timing must be read from the new views, not carried over. The tile's
+port registers now spread over up to 45 ps at SS against 14 ps, within the same bar, which a flat
+analysis sees and the block's views already hold. ``make low-power-changes`` lists the differences view
+by view.
+
 Timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -152,7 +152,7 @@ Python 3. `build/` holds every result and is made anew by make.
 | `make route-eco`, `make checks-eco` | the ECO alone, and the own checks on its layout |
 | `make spares`, `make checks-metal`, `make equivalence-metal` | release 1.3: the tile and top with spare cells in `build/spares/`, release 1.1's change made on that base from spares alone, with the views in `build/spares/*/handoff/`; the own checks on the metal top, and the equivalence of its routed netlist with the patched RTL |
 | `make spares-reach`, `make spares-reach-bad`, `make metal-map-bad`, `make spares-changes` | every register's distance to a whole spare cluster at both levels and the spares within reach of the change, the same check on a tile without one cluster, which must fail, the spare mapping with drivers that reach no spare, which must fail, and release 1.3's views against release 1.1's |
-| `make low-power`, `make checks-low-power`, `make equivalence-low-power`, `make low-power-reach` | release 1.4: the low-power tile and top in `build/low_power/`, their own checks, the equivalence of the routed top with the patched RTL, and the spare reach of the tile and of release 1.1's change at the top, each with its failing case |
+| `make low-power`, `make checks-low-power`, `make equivalence-low-power`, `make low-power-reach`, `make low-power-changes` | release 1.4: the low-power tile and top in `build/low_power/` with their views against release 1.3's, their own checks, the equivalence of the routed top with the patched RTL, and the spare reach of the tile and of release 1.1's change at the top, each with its failing case |
 | `make power-breakdown CHECKS_DIR=...` | the power check's runs of one build summed by class of cell, as in the run record Power breakdown of release 1.3 |
 | `make checks` | the own checks: four-state start, scan shift, flat timing, power ratios, Vt share and clock figures, drop maps, full-load drop at 1.25 times |
 | `make compare-views`, `make cell-kinds`, `make worst-paths` | the top's timing views against flat timing, the cells by kind, and the worst paths of each level |
