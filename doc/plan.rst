@@ -1505,9 +1505,9 @@ Power recovery
 --------------
 
 Release 1.4 is release 1.3's product, release 1.1's function on a base with spare cells, laid out again
-for lower power at 900 MHz. Its RTL, testbench, constraints, limits, floorplans, pins, spare plan and
-clocks are release 1.3's. It is synthesized from the patched copies of release 1.1's RTL, as the 1 GHz
-grade is, so ``ID`` reads ``0x5842_0118``. The tile is signed off as ``xbar_tile_low_power`` and the top
+for lower power at 900 MHz. Its function, constraints, limits, floorplans, pins, spare plan and clocks
+are release 1.3's. It is synthesized from the patched copies of release 1.1's RTL and checked with the
+patched testbench, as the 1 GHz grade is, so ``ID`` reads ``0x5842_0118``. The tile is signed off as ``xbar_tile_low_power`` and the top
 as ``xbar_core_low_power``, each with release 1.0's limits and a power goal.
 
 =========================================  ===============  ==========
@@ -1520,8 +1520,8 @@ sign-off ``power_mw``, top                 51.557 mW        46.40 mW
 =========================================  ===============  ==========
 
 The top's sign-off figure is the band's own power plus eight times the tile's own run (the sign-off's
-``macro_power_mw``): 4.215 + 8 x 5.918 = 51.557 mW. With the band unchanged the tile must reach
-(46.40 - 4.213) / 8 = 5.27 mW, 10.9% below release 1.3, which is the tile's goal. A band that saves more
+``macro_power_mw``): 4.215 + 8 x 5.918 = 51.557 mW. The tile's goal was set from a band of 4.213 mW:
+with the band unchanged the tile must reach (46.40 - 4.213) / 8 = 5.27 mW, 10.9% below release 1.3. A band that saves more
 eases the top but not the tile's goal.
 
 Where the power is
@@ -1614,7 +1614,7 @@ leaves below the row gates as BUFx4    -1.2 mW (est.)   -0.4 mW (est.)  row gate
 no hold buffer on the enable port      none             none            hold mended on the register  hold of the branches
 nets                                                                    branches, +21 ps on the row
                                                                         gate enable
-BUFx6f between the root gate and the    -0.1 mW          -0.1 mW         root gate enable -11 ps,     port skew (fails the
+BUFx6f between the root gate and the   -0.1 mW          -0.1 mW         root gate enable -11 ps,     port skew (fails the
 other gates                                                             port skew 45 to 52 ps        margin)
 band tree slew aim 55 ps, not 37.5 ps  +0.02 mW         +0.02 mW        98 band buffers for 142,     flat hold (fails)
                                                                         flat hold -0.4 ps at FF
@@ -1631,9 +1631,9 @@ slew aim 65 to 70 ps                   +0.2 to +0.8 mW  more            more buf
 The first four are taken. Smaller buffers above the gates saved 0.14 mW in the power check but left the
 tile's port skew 3 ps inside its limit. A slower slew aim in the band's tree took 44 of its 142 buffers
 away but let the band's registers spread, raised their clock pins' power by more than it saved, and
-failed flat hold by 0.4 ps at FF. The RVT tree would give the most, but the slower gates and
-buffers below the row gates lengthen the row gate's branch by about twice its bound. Gates moved to the middle of their
-registers saved gate power that the tree builder then spent on buffers, and double spacing on the clock
+failed flat hold by 0.4 ps at FF. The RVT tree would give the most, but the slower gates and buffers
+below the row gates lengthen the row gate's branch by about twice its bound. Gates moved to the middle
+of their registers saved gate power that the tree builder then spent on buffers, and double spacing on the clock
 nets saved a tenth of a milliwatt per core for wiring room in a wire-bound tile. A higher slew aim makes
 the builder use more, smaller buffers and slows the edges at the gates, whose internal power rises.
 The APB block keeps release 1.3's drives and threshold voltages, because its drivers set the slew
@@ -1649,8 +1649,8 @@ Figures of the levers taken
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four levers taken give these figures on the low-power layouts (run records, Power recovery levers).
-They come from the power check, flat timing and single checks of the sign-off, not from the whole
-sign-off of a clean build.
+They come from the power check, flat timing and whole sign-off runs of a working build, not from the
+clean release build.
 
 =======================================  ===============  ===============  ==============
 Figure                                   Release 1.3      Release 1.4      Limit or goal
@@ -1672,8 +1672,7 @@ flat hold, FF                            +2.1 ps          +2.5 ps          0
 
 The band's power in the power check is within 0.02 mW of release 1.3's, so the whole saving is the
 tiles'. The top's sign-off figure is its own 4.203 mW and eight tiles: 4.203 + 8 x 5.212 = 45.90 mW
-against its goal of 46.40 mW. The 25% load
-ratio rose by 0.3 points at the worst seed, as the risk above says, because most of the saving lies
+against its goal of 46.40 mW. The 25% load ratio rose by 0.3 points at the worst seed, as the risk above says, because most of the saving lies
 below the row gates and scales with load.
 
 The low-power top's netlist already holds release 1.1's change, so the spare reach check restates the
