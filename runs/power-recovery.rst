@@ -206,6 +206,14 @@ release build.
    SIGNOFF PASS xbar_tile_low_power: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS xbar_core_low_power: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+The release bars were then run on the same build (``signoff run ... --release``), which also compare
+the recorded figures:
+
+::
+
+   SIGNOFF PASS xbar_tile_low_power: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xbar_core_low_power: 31 passed; not applicable: antenna, rebuilt, faults
+
 The top's power is its own cells' 4.203 mW and eight tiles of 5.212 mW: 45.902 mW against the goal of
 46.40 mW and release 1.3's 51.557 mW. Its frozen check found no change in ports, pins, pin order or
 outline against release 1.3's metal top. The flow's equivalence checker proved the routed low-power top
@@ -285,4 +293,5 @@ missing from the derivation.
 Not run
 -------
 
-The clean build of all ten configurations and the release runs were not run.
+The clean build of all ten configurations was not run, and the release runs ran on the working build
+only.

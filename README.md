@@ -33,9 +33,9 @@ in `build/low_power/` from the patched copies of release 1.1's RTL with release 
 floorplans and spare plan, and a clock tree of fewer and smaller buffers in the tile. On those layouts the own power check gives 49.02 mW at full load
 against 54.82 mW on release 1.3 (goal 49.34 mW), with the ratios within their limits over seeds 1 to 3,
 and the tile's sign-off power run gives 5.212 mW against 5.918 mW (goal 5.27 mW) (run records, Power
-recovery levers). A whole sign-off of each configuration on that working build gave SIGNOFF PASS, with
-the top at 45.90 mW against its goal of 46.40 mW and release 1.3's 51.56 mW. The clean build of all ten
-configurations and the release runs have not run yet. The own checks passed on the low-power top with
+recovery levers). A whole sign-off of each configuration on that working build gave SIGNOFF PASS, and
+so did `signoff run --release`, with the top at 45.90 mW against its goal of 46.40 mW and release 1.3's
+51.56 mW. The clean build of all ten configurations has not run yet. The own checks passed on the low-power top with
 its tiles, the spare reach of release 1.1's change among them. Release 1.4 is therefore not signed off,
 and release 1.3 stays the release.
 
