@@ -267,12 +267,13 @@ core leaves reset before ``a1``, and ``a4`` otherwise. The copy takes each word 
   ``core_ready`` rises with them at the fourth rising edge of ``clk`` after ``a3``. The word with the
   write leaves at ``a6``.
 - Core reset alone, ``W`` = ``a4``. The first word carries the write, and ``core_ready`` rises with it at
-  the fourth rising edge of ``clk`` after ``a4``.
+  the fourth rising edge of ``clk`` after ``a4``. It is the only word for the write.
 - Both together, ``W`` = ``a3``. The first word carries 0 in both registers, and ``core_ready`` rises at
   the fourth rising edge of ``clk`` after ``a3`` with every link disabled. The word with the write leaves
   at ``a6``.
 - Both together, ``W`` = ``a4``. The first word carries the write and 0 in the other register, and
-  ``core_ready`` rises with it at the fourth rising edge of ``clk`` after ``a4``.
+  ``core_ready`` rises with it at the fourth rising edge of ``clk`` after ``a4``. It is the only word for
+  the write.
 
 After an APB reset the register that was not written stays 0, so no link is granted until it is written
 as well.
@@ -325,9 +326,10 @@ changes nothing. Offsets 0x018 to 0xFFC are unmapped. A transfer is refused with
 no effect when it accesses an unmapped offset or writes a read-only register.
 
 ``CFG_BUSY`` is 1 while a configuration word waits to be sent or has not been acknowledged by the core,
-that is from the cycle after the access phase of a write to ``IN_ENABLE`` or ``OUT_ENABLE`` until two
-``apb_clk`` cycles after its word left. It is 1 during every reset of either side from the reset's second
-cycle on the APB side, and it may rise as soon as ``rst_n`` falls.
+that is from the cycle after the access phase of a write to ``IN_ENABLE`` or ``OUT_ENABLE`` until the
+second rising edge of ``apb_clk`` after the edge at which its word left. It is 1 during every reset of
+either side from the third rising edge of ``apb_clk`` after ``apb_rst_n`` falls or after the core enters
+reset, and it may rise as soon as ``rst_n`` falls.
 
 ``READY``, ``CELL_COUNT`` and ``CREDIT_OVERFLOW`` are snapshots of ``core_ready``, the cell count and the
 overflow flags, all three from one capture. A frame's matches are in the cell count from cycle 2 of the
@@ -358,7 +360,8 @@ Event                          Seen at the ports
                                ``eg_data`` takes the nibbles that it would take if ``rst_n`` had
                                stayed high.
 ``rst_n`` low                  ``ig_req``, ``ig_data`` and ``eg_credit`` are ignored. The APB slave
-                               answers as usual, with the snapshots at 0 and ``CFG_BUSY`` at 1.
+                               answers as usual. The snapshots read 0 and ``CFG_BUSY`` reads 1 from
+                               the third rising edge of ``apb_clk`` after the core enters reset.
 ``rst_n`` rises                The core leaves reset at the second rising edge of ``clk``.
                                ``core_ready`` rises at the fourth rising edge of ``clk`` after the
                                first configuration word leaves the APB side, one cycle after the
@@ -403,8 +406,8 @@ a write and a read of one buffer entry             never in one cycle, an entry 
                                                    nibbles were read
 an APB write to a read-only register while the     the write is refused with ``PSLVERR`` and has no
 core updates it                                    effect, and the update goes on
-an APB read of a snapshot in the cycle in which    the older or the newer snapshot, order free
-a new snapshot arrives
+an APB read of a snapshot in the cycle in which    the last load at or before the rising edge that
+a new snapshot arrives                             starts the read's access phase (T2)
 a write to an enable register while a word is      the word is sent again when the core acknowledges,
 in flight                                          and the copy ends at the last value
 a configuration change during a cell               the cell is not affected, the change applies from
