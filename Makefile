@@ -42,7 +42,7 @@ all:
 # the checks of every landing
 check: lock bench-check idle-single-case idle-single-sweep idle-single-bad sim-clock-gates-four-state sim-clock-gates-bad \
   flow-check gate-check-bad early-check floorplan-check floorplan-check-bad eco-patch eco-patch-bad \
-  spares-reach-tile spares-reach-bad
+  spares-reach-tile spares-reach-bad handoff-sdc-bad
 
 lock:
 	$(SIGNOFF) lock
@@ -58,6 +58,14 @@ bench-check: eco-sources
 	$(SIGNOFF) run signoff/xbar_core_1ghz.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_1ghz_bench
 	$(SIGNOFF) run signoff/xbar_tile_low_power.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_low_power_design
 	$(SIGNOFF) run signoff/xbar_core_low_power.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_low_power_design
+
+# The check of the tile's hand-off constraints must fail on the project's own constraint file, which
+# takes its reference pin from the sign-off's helper.
+handoff-sdc-bad:
+	! $(PYTHON) scripts/check_sdc.py constraints/xbar_tile.func.sdc > $(BUILD)/handoff_sdc_bad.txt
+	@cat $(BUILD)/handoff_sdc_bad.txt
+	@grep -q '^SDC FAIL .*source is no SDC command' $(BUILD)/handoff_sdc_bad.txt
+.PHONY: handoff-sdc-bad
 
 # the tile through placement, with the gate on constraints, macros and supplies, and the equivalence
 # of that netlist with the RTL
