@@ -286,14 +286,35 @@ abstract-tile: $(TILE_ABSTRACT)/xbar_tile.lef $(TILE_ABSTRACT)/xbar_tile_ss.lib 
   $(TILE_ABSTRACT)/xbar_tile_tt.lib $(foreach corner,ss ff tt,$(TILE_ABSTRACT)/xbar_tile_$(corner).insertion)
 .PHONY: abstract-tile
 
+# The hand-off constraints of each mode, written from a session of the routed tile at the slow corner
+# with its parasitics, as the top's are. The written copy names the reference pin, so that another
+# timer reads it without the helper that the project's constraints source.
+TILE_SPEF := $(basename $(TILE_ROUTED)).spef
+
+define tile_sdc_rules
+$(BUILD)/tile/stamps/handoff_sdc_$(1).sum: $(TILE_ROUTED) FORCE
+	@$$(STAGE_HASH) $$@ $(TILE_ROUTED) $(TILE_SPEF) $(2) flow/tile/routed_sdc.tcl -- '$(LIBS.ss)'
+
+$(BUILD)/tile/reports/handoff_$(1).sdc: $(BUILD)/tile/stamps/handoff_sdc_$(1).sum scripts/check_sdc.py
+	@mkdir -p $$(@D) $(BUILD)/tile/logs
+	@echo "[tile] hand-off constraints $(1)"
+	@$$(call layout_env,tile) LIBS='$(LIBS.ss)' SDC=$(2) IN_FILE=$(TILE_ROUTED) SPEF=$(TILE_SPEF) SDC_OUT=$$@ \
+	  $(LAYPNR) flow/tile/routed_sdc.tcl > $(BUILD)/tile/logs/handoff_sdc_$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/tile/logs/handoff_sdc_$(1).log; rm -f $$@; exit 1; }
+	@$(PYTHON) scripts/check_sdc.py $$@ || { rm -f $$@; exit 1; }
+endef
+$(eval $(call tile_sdc_rules,func,$(SDC_FUNC.tile)))
+$(eval $(call tile_sdc_rules,shift,$(SDC_SHIFT.tile)))
+
 # hand-off views of the tile: GDS, LEF, Liberty at each corner, netlist, parasitics and the constraints of
 # both modes
 TILE_HANDOFF := $(BUILD)/tile/handoff
 TILE_HANDOFF_NAME := xbar_tile$(VIEW_SUFFIX)
 TILE_HANDOFF_VIEWS := $(addprefix $(TILE_ABSTRACT)/,xbar_tile.lef xbar_tile_ss.lib xbar_tile_tt.lib xbar_tile_ff.lib) \
-  $(BUILD)/tile/final.gds $(basename $(TILE_ROUTED)).v $(basename $(TILE_ROUTED)).spef $(SDC_FUNC.tile) $(SDC_SHIFT.tile)
+  $(BUILD)/tile/final.gds $(basename $(TILE_ROUTED)).v $(TILE_SPEF) $(BUILD)/tile/reports/handoff_func.sdc \
+  $(BUILD)/tile/reports/handoff_shift.sdc
 
-$(basename $(TILE_ROUTED)).v $(basename $(TILE_ROUTED)).spef: $(TILE_ROUTED) ;
+$(basename $(TILE_ROUTED)).v $(TILE_SPEF): $(TILE_ROUTED) ;
 
 handoff-tile: $(TILE_HANDOFF_VIEWS)
 	@mkdir -p $(TILE_HANDOFF)
@@ -301,8 +322,8 @@ handoff-tile: $(TILE_HANDOFF_VIEWS)
 	@for corner in ss tt ff; do \
 	  cp $(TILE_ABSTRACT)/xbar_tile_$$corner.lib $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME)_$$corner.lib || exit 1; \
 	done
-	@cp $(SDC_FUNC.tile) $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).func.sdc
-	@cp $(SDC_SHIFT.tile) $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).shift.sdc
+	@cp $(BUILD)/tile/reports/handoff_func.sdc $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).func.sdc
+	@cp $(BUILD)/tile/reports/handoff_shift.sdc $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).shift.sdc
 	@cp $(BUILD)/tile/final.gds $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).gds
 	@cp $(basename $(TILE_ROUTED)).v $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).v
 	@cp $(basename $(TILE_ROUTED)).spef $(TILE_HANDOFF)/$(TILE_HANDOFF_NAME).spef
