@@ -217,6 +217,12 @@ sent again when the acknowledge returns. The core side keeps its copy through an
 only with its own reset. The core's copy is valid (``cfg_valid``) from the first word after the core's
 reset, and ``core_ready`` rises in the next cycle.
 
+``CFG_BUSY`` is the mark of a word to send, or a request toggle that differs from the synchronized
+acknowledge, and it is also held at 1 while the APB side's copy of either reset is up. A reset of the
+core side clears its acknowledge toggle, which can then equal the request of a word that the core never
+took. That cleared toggle passes the same two-flop synchronizer as the reset and changes at least one
+``clk`` cycle after it, so it cannot reach the APB side first.
+
 Every path between the two clocks is bounded at 1,111 ps. The receiving side loads a held word two of
 its own periods after the first synchronizer stage can have captured the toggle, which is more than the
 bound in either direction.
@@ -925,8 +931,16 @@ Testbench
 The testbench drives the core's ports from a bench class that holds the reference model. The model
 computes each frame's matching from the sampled requests, the enables and the outputs' space, and the
 bench checks every grant, every delivered beat and every register read against it. The testbench has
-twelve runs, chosen by ``+test=``, and each run ends with coverage conditions that fail it when its
+thirteen runs, chosen by ``+test=``, and each run ends with coverage conditions that fail it when its
 stimulus missed the case that it exists for.
+
+From ``rst_n`` falling until the end of the APB side's first cycle in the core reset, the bench accepts
+``CFG_BUSY`` at 1 in every read, and at 0 only where no word waits or is unacknowledged. ``busy_reset``
+reads ``STATUS`` in the transfer after an enable write while ``rst_n`` falls in the write's last cycle, at
+each ``clk`` cycle from the start of that cycle to 3 ns after its word leaves, once after an odd and once
+after an even number of words since the crossing restarted. Every such read must give ``0x0000_0003``,
+and the run fails if a sweep made no read in which a word held ``CFG_BUSY``. ``make check`` runs it
+on the RTL without the ``CFG_BUSY`` mend, where it must fail on the first of those reads.
 
 ``idle_single`` covers the matcher's gated stages coming out of idle. It sends eight single cells, each
 after 30 to 60 idle cycles, then twelve bursts of ten random cells in frames that alternate with empty
