@@ -26,36 +26,32 @@ CHECK_BAD_TARGETS += compare-views-bad check-lef-core-bad
 
 .PHONY: all check lock bench-check early-check flow-check gate-check-bad floorplan-check floorplan-check-bad signoff
 
-# Both levels to GDS, with the hand-off views of each, then the ECO of release 1.1 on the routed top,
-# then both levels of the 1 GHz grade, release 1.3's base with spares and its metal top, and release
-# 1.4's low-power layouts. The top is made by a second make, which reads the tile's
-# abstract once it exists instead of the placeholder views.
+# Release 1.3.1 from a clean checkout to GDS: release 1.3's tile with spares and its base top, whose
+# outline and pins the new top keeps, then both levels of release 1.3.1. A top is made by a second
+# make, which reads the tile's abstract once it exists instead of the placeholder views. Earlier
+# releases, their ECOs and metal change among them, are built at their own commits.
 all:
-	$(MAKE) --no-print-directory handoff-tile
-	$(MAKE) --no-print-directory handoff-core
-	$(MAKE) --no-print-directory handoff-eco
-	$(MAKE) --no-print-directory grade
-	$(MAKE) --no-print-directory grade-changes
-	$(MAKE) --no-print-directory spares
-	$(MAKE) --no-print-directory low-power
+	$(MAKE) --no-print-directory spares-tile
+	$(MAKE) --no-print-directory spares-core
+	$(MAKE) --no-print-directory busy
 
 # the checks of every landing
 check: lock bench-check idle-single-case idle-single-sweep idle-single-bad sim-clock-gates-four-state sim-clock-gates-bad \
-  flow-check gate-check-bad early-check floorplan-check floorplan-check-bad eco-patch eco-patch-bad \
-  spares-reach-tile spares-reach-bad handoff-sdc-bad
+  busy-flow-check spares-reach-tile spares-reach-bad handoff-sdc-bad busy-reset-bad
+
+# the flow checks on release 1.3.1's levels
+busy-flow-check: busy-sources
+	$(BUSY_MAKE) flow-check gate-check-bad early-check floorplan-check floorplan-check-bad
+.PHONY: busy-flow-check
 
 lock:
 	$(SIGNOFF) lock
 
-# the testbench on the RTL, with its coverage and mutants, at both levels, and the patched bench on the
-# patched RTL of the ECO and of both levels of the 1 GHz grade. The low-power configurations are read
-# and their design files checked, since their top takes the ECO's design and bench.
-bench-check: eco-sources
-	$(SIGNOFF) run signoff/xbar_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_bench
-	$(SIGNOFF) run signoff/xbar_core.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_bench
-	$(SIGNOFF) run signoff/xbar_core_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_bench
-	$(SIGNOFF) run signoff/xbar_tile_1ghz.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_1ghz_bench
-	$(SIGNOFF) run signoff/xbar_core_1ghz.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_1ghz_bench
+# The bench that checks the mend on release 1.3.1's RTL, with its coverage and mutants, at both levels.
+# The low-power configurations are read and their design files checked.
+bench-check: busy-sources eco-sources
+	$(SIGNOFF) run signoff/xbar_tile_busy.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_busy_bench
+	$(SIGNOFF) run signoff/xbar_core_busy.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_busy_bench
 	$(SIGNOFF) run signoff/xbar_tile_low_power.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_low_power_design
 	$(SIGNOFF) run signoff/xbar_core_low_power.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_low_power_design
 
@@ -77,8 +73,8 @@ gate-check-bad: $(BUILD)/tile/dplace.odb
 	! $(MAKE) --no-print-directory gate-tile GATE_SDC=$(BUILD)/tile/gate_bad.sdc
 
 early-check: $(BUILD)/tile/dplace.odb $(BUILD)/core/synth.v
-	$(SIGNOFF) run signoff/xbar_tile.toml --early $(BUILD)/tile/dplace.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_early
-	$(SIGNOFF) run signoff/xbar_core.toml --early $(BUILD)/core/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_early
+	$(SIGNOFF) run signoff/xbar_tile$(VIEW_SUFFIX).toml --early $(BUILD)/tile/dplace.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile_early
+	$(SIGNOFF) run signoff/xbar_core$(VIEW_SUFFIX).toml --early $(BUILD)/core/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/core_early
 
 floorplan-check: $(BUILD)/tile/floorplan.odb $(BUILD)/tile/dplace.odb $(BUILD)/core/dplace.odb
 	$(PYTHON) scripts/check_floorplan.py --level tile --stage floorplan --def $(BUILD)/tile/floorplan.def --settings flow/tile/gplace.tcl
@@ -332,31 +328,91 @@ low-power-reach-core:
 	@grep -q '^SPARES FAIL 0 free and2 spares within reach' $(LOW_POWER_BUILD)/core/reports/spare_reach_bad.txt
 .PHONY: low-power-reach low-power-reach-core
 
-# every level from a clean checkout to GDS, the tile before the top and the top before its ECO, then
-# the own checks on both tops and the equivalence of the ECO's netlist with the patched RTL, then the
-# same for the 1 GHz grade and for the metal top on the base with spares
+# Release 1.3.1: release 1.3's tile with spare cells, and the top laid out again with release 1.3's
+# scripts, constraints and spare plan from copies of the RTL that carry release 1.1's change and the
+# CFG_BUSY mend, with the bench that checks it. Both levels are built in a folder of their own, the top
+# by a second make, as for the release.
+BUSY_BUILD := $(BUILD)/busy
+BUSY_SOURCES := $(BUSY_BUILD)/sources
+BUSY_PATCHES ?= eco/rtl.patch eco/bench.patch eco/busy.patch eco/busy_bench.patch
+BUSY_MAKE = $(MAKE) --no-print-directory BUILD=$(BUSY_BUILD) SOURCE_ROOT=$(BUSY_SOURCES)/ SPARE_STAGE=spares \
+  VIEW_SUFFIX=_busy
+
+$(BUSY_BUILD)/stamps/sources.sum: FORCE
+	@$(STAGE_HASH) $@ $(BUSY_PATCHES) $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
+
+$(BUSY_SOURCES)/stamp: $(BUSY_BUILD)/stamps/sources.sum
+	@rm -rf $(BUSY_SOURCES) && mkdir -p $(BUSY_SOURCES)
+	@cp -r rtl model tb $(BUSY_SOURCES)/
+	@for patch in $(BUSY_PATCHES); do patch -s -d $(BUSY_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+busy-sources: $(BUSY_SOURCES)/stamp
+.PHONY: busy-sources
+
+busy: busy-tile
+	$(MAKE) --no-print-directory busy-core
+
+busy-tile: busy-sources
+	$(BUSY_MAKE) handoff-tile route-tile place-tile
+
+busy-core: busy-sources
+	$(BUSY_MAKE) handoff-core route-core place-core
+.PHONY: busy busy-tile busy-core
+
+# The bench's busy_reset run must fail on the RTL without the mend, which reads CFG_BUSY as 0 for a word
+# that a core reset lost.
+BUSY_BAD := $(BUSY_BUILD)/unmended
+BUSY_BAD_PATCHES := eco/rtl.patch eco/bench.patch eco/busy_bench.patch
+
+$(BUSY_BAD)/stamps/sources.sum: FORCE
+	@$(STAGE_HASH) $@ $(BUSY_BAD_PATCHES) $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
+
+$(BUSY_BAD)/xbar_tb: $(BUSY_BAD)/stamps/sources.sum
+	@rm -rf $(BUSY_BAD)/sources && mkdir -p $(BUSY_BAD)/sources
+	@cp -r rtl model tb $(BUSY_BAD)/sources/
+	@for patch in $(BUSY_BAD_PATCHES); do patch -s -d $(BUSY_BAD)/sources -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	verilator --binary --timing -j $(IDLE_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module xbar_tb \
+	  --Mdir $(BUSY_BAD)/obj -o ../xbar_tb $(SIM_CELLS) $(addprefix $(BUSY_BAD)/sources/,$(SIM_RTL) $(SIM_BENCH)) \
+	  > $(BUSY_BAD)/build.log 2>&1 || { tail -20 $(BUSY_BAD)/build.log; exit 1; }
+
+busy-reset-bad: $(BUSY_BAD)/xbar_tb
+	! $< +test=busy_reset +period_ns=1.111 > $(BUSY_BAD)/busy_reset.log 2>&1
+	@grep -m1 'CFG_BUSY 0' $(BUSY_BAD)/busy_reset.log
+	@grep -q 'STATUS CFG_BUSY 0, expected 1 for the word in flight while a core reset begins' $(BUSY_BAD)/busy_reset.log
+.PHONY: busy-reset-bad
+
+# the own checks on the top with its tiles, from the bench that checks the mend, and the equivalence of
+# the routed top with the patched RTL
+BUSY_CHECK_SETTINGS = SIM_RTL='$(addprefix $(BUSY_SOURCES)/,$(SIM_RTL))' \
+  SIM_BENCH='$(addprefix $(BUSY_SOURCES)/,$(SIM_BENCH))' IR_DIR.tile=$(BUILD)/signoff/xbar_tile_busy/ir \
+  IR_DIR.core=$(BUILD)/signoff/xbar_core_busy/ir DROP_LABEL=check-drop-busy
+
+checks-busy: busy-sources
+	$(BUSY_MAKE) checks $(BUSY_CHECK_SETTINGS)
+
+equivalence-busy: busy-sources
+	$(BUSY_MAKE) equivalence-core
+.PHONY: checks-busy equivalence-busy
+
+# Every register within 10 um of a whole spare cluster, on the placed spare stage and on the routed
+# layout of both levels, as in release 1.3
+busy-reach:
+	$(SPARE_REACH) --def $(BUSY_BUILD)/tile/spares.def --out $(BUSY_BUILD)/tile/reports/spare_reach.txt
+	$(SPARE_REACH) --def $(BUSY_BUILD)/tile/final.def --out $(BUSY_BUILD)/tile/reports/spare_reach_final.txt
+	$(SPARE_REACH) --def $(BUSY_BUILD)/core/spares.def --out $(BUSY_BUILD)/core/reports/spare_reach.txt
+	$(SPARE_REACH) --def $(BUSY_BUILD)/core/final.def --out $(BUSY_BUILD)/core/reports/spare_reach_final.txt
+.PHONY: busy-reach
+
+# Release 1.3.1 from a clean checkout to GDS, then the whole sign-off of both levels, the own checks on
+# the top with its tiles, the equivalence of the routed top with the patched RTL and the spare reach
 signoff: all
 	@status=0; \
-	$(SIGNOFF) run signoff/xbar_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/xbar_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/xbar_core_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory checks-eco || status=1; \
-	$(MAKE) --no-print-directory equivalence-eco || status=1; \
-	$(SIGNOFF) run signoff/xbar_tile_1ghz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/xbar_core_1ghz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks-grade || status=1; \
-	$(MAKE) --no-print-directory equivalence-grade || status=1; \
-	$(SIGNOFF) run signoff/xbar_tile_spares.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/xbar_core_spares.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/xbar_core_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks-metal || status=1; \
-	$(MAKE) --no-print-directory equivalence-metal || status=1; \
-	$(SIGNOFF) run signoff/xbar_tile_low_power.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/xbar_core_low_power.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks-low-power || status=1; \
-	$(MAKE) --no-print-directory equivalence-low-power || status=1; \
-	$(MAKE) --no-print-directory low-power-reach || status=1; \
+	$(SIGNOFF) run signoff/xbar_tile_busy.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/xbar_core_busy.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-busy || status=1; \
+	$(MAKE) --no-print-directory equivalence-busy || status=1; \
+	$(MAKE) --no-print-directory busy-reach || status=1; \
 	exit $$status
 
 # small copies of the layout pictures for the run records (ImageMagick), and the drop maps that
