@@ -931,16 +931,17 @@ Testbench
 The testbench drives the core's ports from a bench class that holds the reference model. The model
 computes each frame's matching from the sampled requests, the enables and the outputs' space, and the
 bench checks every grant, every delivered beat and every register read against it. The testbench has
-thirteen runs, chosen by ``+test=``, and each run ends with coverage conditions that fail it when its
+twelve runs, chosen by ``+test=``, and each run ends with coverage conditions that fail it when its
 stimulus missed the case that it exists for.
 
 From ``rst_n`` falling until the end of the APB side's first cycle in the core reset, the bench accepts
-``CFG_BUSY`` at 1 in every read, and at 0 only where no word waits or is unacknowledged. ``busy_reset``
-reads ``STATUS`` in the transfer after an enable write while ``rst_n`` falls in the write's last cycle, at
-each ``clk`` cycle from the start of that cycle to 3 ns after its word leaves, once after an odd and once
-after an even number of words since the crossing restarted. Every such read must give ``0x0000_0003``,
-and the run fails if a sweep made no read in which a word held ``CFG_BUSY``. ``make check`` runs it
-on the RTL without the ``CFG_BUSY`` mend, where it must fail on the first of those reads.
+``CFG_BUSY`` at 1 in every read, and at 0 only where no word waits or is unacknowledged. The run
+``reset_crossing`` ends with the sweep that ``+test=busy_reset`` runs alone. The sweep reads ``STATUS``
+in the transfer after an enable write while ``rst_n`` falls in the write's last cycle, at each ``clk``
+cycle from the start of that cycle to 3 ns after its word leaves, once after an odd and once after an
+even number of words since the crossing restarted. Every such read must give ``0x0000_0003``, and the
+run fails if a sweep made no read in which a word held ``CFG_BUSY``. ``make check`` runs the sweep on
+the RTL without the ``CFG_BUSY`` mend, where it must fail on the first of those reads.
 
 ``idle_single`` covers the matcher's gated stages coming out of idle. It sends eight single cells, each
 after 30 to 60 idle cycles, then twelve bursts of ten random cells in frames that alternate with empty

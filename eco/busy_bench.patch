@@ -128,14 +128,14 @@
      // a word leaves the APB side; it is lost while the core's reset has not reached the APB side
 --- a/tb/xbar_tb.sv
 +++ b/tb/xbar_tb.sv
-@@ -629,6 +629,76 @@
+@@ -629,6 +629,77 @@
      drain();
    endtask
  
 +  // A status read follows an enable write, and rst_n falls in the write's last cycle, once in each clk
 +  // cycle from the start of that cycle to 3 ns after the word leaves. The first sweep has sent an odd
 +  // number of words since the crossing restarted, the second an even number.
-+  task automatic test_busy_reset();
++  task automatic test_busy_reset(bit started = 1'b0);
 +    logic [31:0] value;
 +    int word;
 +    int held;
@@ -145,7 +145,8 @@
 +    real earliest_ns;
 +    real latest_ns;
 +    string next_word;
-+    start_up();
++    if (!started)
++      start_up();
 +    bench.noise = 1;
 +    for (int parity = 1; parity >= 0; parity--) begin
 +      if (parity == 1)
@@ -205,10 +206,15 @@
    task automatic test_credits();
      logic [31:0] value;
      int delivered[LINKS];
-@@ -1050,6 +1120,7 @@
+@@ -1049,7 +1120,11 @@
+       "idle_single": test_idle_single();
        "resets": test_resets();
        "reset_drain": test_reset_drain();
-       "reset_crossing": test_reset_crossing();
+-      "reset_crossing": test_reset_crossing();
++      "reset_crossing": begin
++        test_reset_crossing();
++        test_busy_reset(1'b1);
++      end
 +      "busy_reset": test_busy_reset();
        "credits": test_credits();
        "arbiters": test_arbiters();
