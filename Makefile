@@ -457,6 +457,19 @@ record-pictures: $(BUILD)/core/pictures/core_gds.png $(BUILD)/eco/pictures/eco_b
 	convert $(GRADE_BUILD)/checks/drop/map/VDD.png -resize 500x -colors 64 runs/pictures/grade-full-load-drop-vdd.png
 .PHONY: record-pictures
 
+# release 1.3.1's top from its merged GDS, its band's placement, and the drop maps of its own checks
+$(BUSY_BUILD)/core/pictures/core_gds.png: $(BUSY_BUILD)/core/final.gds scripts/gds_picture.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py --gds $< --out $@ --width 300 --height 1400
+
+record-pictures-busy: $(BUSY_BUILD)/core/pictures/core_gds.png
+	@mkdir -p runs/pictures
+	cp $(BUSY_BUILD)/core/pictures/core_gds.png runs/pictures/busy-core-layout.png
+	convert $(BUSY_BUILD)/core/pictures/core_placement_band.png -resize 700x -colors 64 runs/pictures/busy-band-placement.png
+	convert $(BUSY_BUILD)/checks/drop/map/VDD.png -resize 500x -colors 64 runs/pictures/busy-full-load-drop-vdd.png
+	convert $(BUSY_BUILD)/checks/drop/map/VSS.png -resize 500x -colors 64 runs/pictures/busy-full-load-drop-vss.png
+.PHONY: record-pictures-busy
+
 # cells of each level's final netlist by unit and threshold voltage flavour
 vt-mix:
 	@for level in tile core; do \
