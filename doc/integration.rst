@@ -400,15 +400,16 @@ In release 1.3's metal top, release 1.1's change uses 72 spares of 15 clusters o
 keeps 1,215 free spares (179 NAND2, 198 NOR2, 179 INV, 169 AND2, 98 OR2, 99 AOI22, 95 BUFx4, 99
 flip-flops and 99 tie cells), and each tile keeps all 936 of its own. The cell counts of the views state
 the spares apart: a tile holds 19,223 cells that serve the function and 936 spares, and the metal top
-29,804 cells that serve the function, 72 of them used spares, and 1,215 free spares.
+29,804 cells that serve the function, 72 of them used spares, and 1,215 free spares. Release 1.3.1's
+top carries release 1.1's change in its RTL, so all 1,287 spares of its band are free.
 
 Hand-off views
 --------------
 
-``make`` builds both levels and copies each level's views into its hand-off folder,
-``build/core/handoff`` for the block and ``build/tile/handoff`` for the tile. Release 1.1's top is made as
-an ECO on that block, and its views, under the same names, go into ``build/eco/handoff``. It keeps the
-tile's views. The chip needs the block's views alone. The tile's views serve a flat analysis, in which
+Each build copies each level's views into a hand-off folder of its own. ``make handoff-tile
+handoff-core`` builds release 1.0, with ``build/core/handoff`` for the block and ``build/tile/handoff``
+for the tile. Release 1.1's top is made as an ECO on that block, and its views, under the same names, go
+into ``build/eco/handoff``. It keeps the tile's views. The chip needs the block's views alone. The tile's views serve a flat analysis, in which
 the block's netlist and SPEF are read with the tile's netlist and SPEF once for each of the eight tile
 instances.
 
@@ -431,6 +432,12 @@ View                     Made by                                    Checked by
 ``xbar_core.shift.sdc``  applied to the routed layout               report that wrote them
 =======================  =========================================  =========================================
 
+The tile's constraints of each mode are written in the same way, from a session of the routed tile at
+the slow corner with its SPEF. Both levels' hand-off constraints therefore name the register clock pin
+from which each port budget counts, and hold plain SDC commands alone, which ``scripts/check_sdc.py``
+checks as the tile's are written. A timer reads them without the helper that the project's own
+constraint files source.
+
 ``make check-lef-core`` compares the LEF with the routed DEF and the list of bump sites that the power
 grid stage writes. It requires the outline of the die, every pin with the shapes that the DEF gives it,
 signal pins on M1 to M7 only, M1 to M9 obstructed over the whole block, and supply pins on M9 alone,
@@ -448,7 +455,7 @@ held low only in the arcs of ``scan_en`` itself and in the clock pin's tables, b
 Views of the 1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make grade`` builds the 1 GHz grade of release 1.2, and ``make`` includes it. Both levels are
+``make grade`` builds the 1 GHz grade of release 1.2. Both levels are
 implemented again from release 1.1's RTL with ``clk`` at 1.000 ns, and their views are copied into
 folders of their own:
 
@@ -476,7 +483,7 @@ build, and its stitching reports give their lengths, order and inversions.
 Views of release 1.3
 ~~~~~~~~~~~~~~~~~~~~
 
-``make spares`` builds release 1.3, and ``make`` includes it. The tile with spares and the base top are
+``make spares`` builds release 1.3. The tile with spares and the base top are
 built from release 1.0's RTL and scripts with the spare stage added, and release 1.1's change is then
 made on the routed base top from spares alone. The tile with spares and the metal top are the views that
 a chip reads:
@@ -503,10 +510,39 @@ chains are stitched again in the base's build. Their lengths are those of `Scan 
 inversions of the tile's chains are 1,596, 1,598, 1,616 and 1,597 by its stitching report. The spare
 flip-flops are on no chain.
 
+Views of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make`` builds release 1.3.1, release 1.3's product with the ``CFG_BUSY`` mend (interface
+specification, section Registers). The tile is release 1.3's tile with spares, built again from the same RTL,
+scripts and settings into the same layout, netlist, parasitics and Liberty views. The top is laid out
+again with release 1.3's scripts, constraints, floorplan and spare plan from the RTL that carries release
+1.1's change and the mend. A chip that takes release 1.3.1 reads:
+
+=========  ==============================  =====================================================
+Level      Folder                          Files
+=========  ==============================  =====================================================
+block      ``build/busy/core/handoff``     ``xbar_core_busy.{gds,lef,v,spef,func.sdc,shift.sdc}``,
+                                           ``xbar_core_busy_{ss,tt,ff}.lib``
+tile       ``build/busy/tile/handoff``     ``xbar_tile_busy.{gds,lef,v,spef,func.sdc,shift.sdc}``,
+                                           ``xbar_tile_busy_{ss,tt,ff}.lib``
+=========  ==============================  =====================================================
+
+The cells inside keep their module names, ``xbar_core`` and ``xbar_tile``. The function, ``ID``
+(``0x5842_0118``), the ports, the outline, the pins and their order, the bumps and the spare plan are
+release 1.3's, so release 1.3.1 drops into the same chip floorplan. The block's LEF equals that of
+release 1.3's base top, whose pins, outline and obstructions the metal change kept. The tile's GDS, LEF,
+netlist, SPEF and Liberty views equal release 1.3's file for file, and its constraints are the ones
+written from its routed session (see `Hand-off views`_). The block is a new layout, so its netlist,
+SPEF, GDS and Liberty views must all be taken from release 1.3.1 together, and its clock latency and port
+timing read from the new views. Against release 1.3's metal top, the block's sign-off setup
+slack at SS is +114.2 ps against +86.9 ps, its hold slack at FF +7.6 ps against +5.7 ps, and the flat
+hold slack at FF with the tiles +6.2 ps against +2.1 ps.
+
 Views of release 1.4
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 is not yet signed off, and release 1.3 stays the release until it is. ``make low-power``
+Release 1.4 is not signed off, and its build does not carry the ``CFG_BUSY`` mend of release 1.3.1. ``make low-power``
 builds both levels again from the patched RTL of release 1.1 with release 1.3's constraints, floorplans
 and spare clusters, and a tile clock tree of fewer and smaller buffers. The function, ``ID``
 (``0x5842_0118``), the ports, the outline, the pins and their order, the bumps and the spare plan are

@@ -1039,8 +1039,8 @@ Speed grades
 ------------
 
 Release 1.2 adds a 1 GHz grade of release 1.1 for the chips of the faster fabric, whose planes run ``clk``
-at 1.000 ns. The 900 MHz grade stays the released product for the other chips, and make builds both. The
-grade is release 1.1's design implemented again from its RTL, the released RTL with the patch of release
+at 1.000 ns. The 900 MHz grade stays the released product for the other chips, and ``make grade``
+builds the 1 GHz grade. The grade is release 1.1's design implemented again from its RTL, the released RTL with the patch of release
 1.1, in build folders of its own (``build/1ghz/``). Its testbench is release 1.1's, run at the grade's
 period, so every port and register behaves cycle for cycle as in release 1.1, ``ID`` included.
 
