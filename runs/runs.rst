@@ -76,6 +76,10 @@ low power, lever 3          (draft)  tile   GDS, single checks   +55.2     0    
 low power, lever 2          7a13998  tile   GDS, SIGNOFF PASS    +61.5     0       +8.9       0         0      3,964           `Power recovery levers`_
 low power, lever 2          7a13998  top    GDS, SIGNOFF PASS    +135.3    0       +6.8       0         0      3,821           `Power recovery levers`_
 low power, band slew        (draft)  top    GDS, flat timing     +90.5     0       -0.4 flat  n/a       n/a    n/a             `Power recovery levers`_
+release 1.3.1, first build  2f76c18  tile   GDS, sign-off        +75.5     0       +9.3       0         0      3,986           `Release 1.3.1`_
+release 1.3.1, first build  2f76c18  top    GDS, sign-off        +114.2    0       +7.6       0         0      3,831           `Release 1.3.1`_
+clean build, recorded       c8ad7e2  tile   GDS, SIGNOFF PASS    +75.5     0       +9.3       0         0      3,986           `Release 1.3.1`_
+clean build, recorded       c8ad7e2  top    GDS, SIGNOFF PASS    +114.2    0       +7.6       0         0      3,831           `Release 1.3.1`_
 ==========================  =======  =====  ===================  ========  ======  =========  ========  =====  ==============  ==============================
 
 The low-power rows come from the sign-off, from single checks of it or, for lever 1, from the flow's
@@ -97,3 +101,4 @@ Runs of the testbench alone, which changed no layout, are recorded in `Testbench
 .. _Base with spares: spares.rst
 .. _Release 1.3: release-1.3.rst
 .. _Power recovery levers: power-recovery.rst
+.. _Release 1.3.1: release-1.3.1.rst

@@ -37,6 +37,25 @@ xbar_core_1ghz,setup_slack_ns,0.042896
 xbar_core_1ghz,synth_cells,17574
 xbar_core_1ghz,timed_endpoints,21828
 xbar_core_1ghz,wire_length_um,281412
+xbar_core_busy,bench_cut_through_cycles,4
+xbar_core_busy,bench_cycles,1989
+xbar_core_busy,bench_grant_delay_cycles,7
+xbar_core_busy,bench_link_rate_pct,100
+xbar_core_busy,bench_window_from_ns,353
+xbar_core_busy,bench_window_to_ns,2132
+xbar_core_busy,cell_area_um2,3830.97
+xbar_core_busy,core_area_um2,75217.6
+xbar_core_busy,die_area_um2,75286.5
+xbar_core_busy,excepted_endpoints,452
+xbar_core_busy,exceptions,26
+xbar_core_busy,hold_slack_ns,0.007585
+xbar_core_busy,max_delays_ns,11.111
+xbar_core_busy,period_ns,1.111
+xbar_core_busy,power_mw,51.1611
+xbar_core_busy,setup_slack_ns,0.11417
+xbar_core_busy,synth_cells,17192
+xbar_core_busy,timed_endpoints,21828
+xbar_core_busy,wire_length_um,283150
 xbar_core_eco,bench_cut_through_cycles,4
 xbar_core_eco,bench_cycles,1989
 xbar_core_eco,bench_grant_delay_cycles,7
@@ -149,6 +168,24 @@ xbar_tile_1ghz,setup_slack_ns,0.059333
 xbar_tile_1ghz,synth_cells,16870
 xbar_tile_1ghz,timed_endpoints,27182
 xbar_tile_1ghz,wire_length_um,168175
+xbar_tile_busy,bench_cut_through_cycles,4
+xbar_tile_busy,bench_cycles,1989
+xbar_tile_busy,bench_grant_delay_cycles,7
+xbar_tile_busy,bench_link_rate_pct,100
+xbar_tile_busy,bench_window_from_ns,353
+xbar_tile_busy,bench_window_to_ns,2132
+xbar_tile_busy,cell_area_um2,3985.78
+xbar_tile_busy,core_area_um2,6307.89
+xbar_tile_busy,die_area_um2,6802.44
+xbar_tile_busy,excepted_endpoints,0
+xbar_tile_busy,exceptions,2
+xbar_tile_busy,hold_slack_ns,0.009285
+xbar_tile_busy,period_ns,1.111
+xbar_tile_busy,power_mw,5.8635
+xbar_tile_busy,setup_slack_ns,0.075539
+xbar_tile_busy,synth_cells,16636
+xbar_tile_busy,timed_endpoints,27182
+xbar_tile_busy,wire_length_um,173545
 xbar_tile_low_power,bench_cut_through_cycles,4
 xbar_tile_low_power,bench_cycles,1989
 xbar_tile_low_power,bench_grant_delay_cycles,7
